@@ -1,0 +1,364 @@
+Cherkasy-REG interface
+======================
+
+Cherkasy-REG takes a reference tile and a test tile of 128 x 128 pixels on two input streams, measures how far each of the 64 test blocks has moved, fits a six-parameter affine to the displacements and sends the reference tile, resampled through the fit, on an output stream. A record of the fit follows each warped tile. Registers behind an AXI4-Lite slave hold the configuration and report status.
+
+This document gives what is seen at the ports and registers. The arithmetic that decides each warped pixel and record word is in the plan (:doc:`plan`), and the Python reference model follows it bit for bit.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - clk
+     - in
+     - 1
+     -
+     - Core clock, 125 MHz
+   * - rst_n
+     - in
+     - 1
+     - clk
+     - Core reset, active low
+   * - axi_clk
+     - in
+     - 1
+     -
+     - Register clock, 62.5 MHz, clk divided by two with rising edges aligned to every other rising edge of clk
+   * - axi_rst_n
+     - in
+     - 1
+     - axi_clk
+     - Register reset, active low
+   * - ref_tdata
+     - in
+     - 64
+     - clk
+     - Reference tile beat
+   * - ref_tvalid, ref_tlast
+     - in
+     - 1 each
+     - clk
+     - Reference beat valid, last beat of the tile
+   * - ref_tready
+     - out
+     - 1
+     - clk
+     - Reference beat accepted
+   * - tst_tdata
+     - in
+     - 64
+     - clk
+     - Test tile beat
+   * - tst_tvalid, tst_tlast
+     - in
+     - 1 each
+     - clk
+     - Test beat valid, last beat of the tile
+   * - tst_tready
+     - out
+     - 1
+     - clk
+     - Test beat accepted
+   * - wrp_tdata
+     - out
+     - 8
+     - clk
+     - Warped pixel
+   * - wrp_tvalid, wrp_tlast
+     - out
+     - 1 each
+     - clk
+     - Pixel valid, last pixel of the tile
+   * - wrp_tready
+     - in
+     - 1
+     - clk
+     - Pixel accepted downstream
+   * - rec_tdata
+     - out
+     - 32
+     - clk
+     - Tile record word
+   * - rec_tvalid, rec_tlast
+     - out
+     - 1 each
+     - clk
+     - Word valid, last word of the record
+   * - rec_tready
+     - in
+     - 1
+     - clk
+     - Word accepted downstream
+   * - s_axi_awaddr, s_axi_araddr
+     - in
+     - 12 each
+     - axi_clk
+     - Write and read byte address
+   * - s_axi_awvalid, s_axi_awready
+     - in, out
+     - 1 each
+     - axi_clk
+     - Write address handshake
+   * - s_axi_wdata, s_axi_wstrb
+     - in
+     - 32, 4
+     - axi_clk
+     - Write data and byte strobes
+   * - s_axi_wvalid, s_axi_wready
+     - in, out
+     - 1 each
+     - axi_clk
+     - Write data handshake
+   * - s_axi_bresp, s_axi_bvalid, s_axi_bready
+     - out, out, in
+     - 2, 1, 1
+     - axi_clk
+     - Write response
+   * - s_axi_arvalid, s_axi_arready
+     - in, out
+     - 1 each
+     - axi_clk
+     - Read address handshake
+   * - s_axi_rdata, s_axi_rresp
+     - out
+     - 32, 2
+     - axi_clk
+     - Read data and response
+   * - s_axi_rvalid, s_axi_rready
+     - out, in
+     - 1 each
+     - axi_clk
+     - Read data handshake
+   * - scan_in, scan_out
+     - in, out
+     - 8 each
+     - scan clock
+     - Scan chain inputs and outputs
+   * - scan_en
+     - in
+     - 1
+     -
+     - Scan shift enable, also the clock gates' test enable
+   * - test_mode
+     - in
+     - 1
+     -
+     - Test mode, which hands both resets to the tester
+
+Every input is sampled on the rising edge of its clock and every output changes only after a rising edge. In functional operation test_mode and scan_en are held at 0. scan_out is 0 in the RTL, and the scan chains are inserted in the layout.
+
+Streams
+-------
+
+All four streams follow the AXI4-Stream valid and ready rules. A transfer takes place in a cycle where tvalid and tready are both high. Once tvalid is high on an output, it stays high and tdata and tlast hold until the transfer. The block never waits for an input's tvalid before raising tready, and it accepts an input beat whenever tready is high, so the source may raise or drop tvalid at any cycle.
+
+Pixel beats
+~~~~~~~~~~~
+
+A tile is 128 rows of 128 pixels, 8 bits each, sent in raster order as 2,048 beats of 64 bits, 16 beats a row. Beat b (0 to 2,047) carries row y = b div 16 and pixels x = 8 (b mod 16) to 8 (b mod 16) + 7, pixel x in bits 8 (x mod 8) + 7 to 8 (x mod 8). tlast is high on beat 2,047 alone.
+
+The reference stream accepts a beat in every cycle of a reference load. The test stream fills two strip buffers of 16 rows and writes each beat as two words, so tst_tready is high at most every other cycle.
+
+Framing
+~~~~~~~
+
+Each input stream counts its beats from the first beat after reset or after the last tlast. A tile is well framed when tlast arrives on its 2,048th beat.
+
+- Early tlast: tlast arrives on beat k < 2,047. That beat ends the tile, which is marked bad.
+- Late tlast: beat 2,047 arrives without tlast. The tile is marked bad, and every further beat is accepted and discarded up to and including the next beat with tlast.
+
+The n-th reference tile after reset is paired with the n-th test tile after reset. A pair in which either tile is bad is dropped: it produces no warped pixels and no record, it consumes its sequence number, it raises the framing flag of the stream that was bad, and it increments DROP_COUNT. Both streams then carry on with the next pair. A pair is dropped only after both of its tiles have been taken in through their tlast.
+
+Warped pixels
+~~~~~~~~~~~~~
+
+For each tile pair that is not dropped, 16,384 warped pixels leave on wrp_tdata in raster order (x fastest), one per transfer, with wrp_tlast on the last. The value of each pixel is given by the plan. The record follows the last pixel.
+
+Record
+~~~~~~
+
+The record is eight 32-bit words on rec_tdata, word 0 first, with rec_tlast on word 7. The record of a tile is never sent before the tile's last pixel has been accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - 0
+     - 31:0
+     - a0, signed, in 2^-16 pixel
+   * - 1
+     - 31:0
+     - a1, signed, in 2^-24 pixel per pixel
+   * - 2
+     - 31:0
+     - a2, signed, in 2^-24 pixel per pixel
+   * - 3
+     - 31:0
+     - b0, signed, in 2^-16 pixel
+   * - 4
+     - 31:0
+     - b1, signed, in 2^-24 pixel per pixel
+   * - 5
+     - 31:0
+     - b2, signed, in 2^-24 pixel per pixel
+   * - 6
+     - 6:0
+     - Inlier count, the blocks of nonzero weight in the last pass (0 to 64); bits 31:7 are 0
+   * - 7
+     - 31:16
+     - Sequence number of the pair, counted from 0 after a core reset, dropped pairs included
+   * - 7
+     - 1
+     - Fit aborted: a pass ended with a weight sum of zero and the fit stopped there
+   * - 7
+     - 0
+     - Fit degenerate: a pass kept the previous parameters because its matrix was singular or it had fewer than three blocks of nonzero weight
+   * - 7
+     - 15:2
+     - 0
+
+The motion of the fit is u(x, y) = a0 / 2^16 + (a1 (x - 63.5) + a2 (y - 63.5)) / 2^24 and v(x, y) = b0 / 2^16 + (b1 (x - 63.5) + b2 (y - 63.5)) / 2^24, in pixels. The warped pixel (x, y) is taken from the reference at (x + u, y + v).
+
+Registers
+---------
+
+The register file sits on axi_clk. Addresses are byte addresses, and bits 1:0 of an address are ignored. A write to a read-only or unmapped address is accepted and has no effect, and a read of an unmapped address returns 0. Every response is OKAY. Byte strobes apply to read-write registers byte by byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x43524701
+     - Identification word
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x00000000
+     - Bit 0 ENABLE: the core may start a new tile pair. Bits 31:1 read 0.
+   * - 0x008
+     - CONF_THRESHOLD
+     - RW
+     - 0x00000100
+     - Bits 15:0: the confidence that a block needs to take part in the fit. Bits 31:16 read 0.
+   * - 0x00C
+     - CUTOFF_MULTIPLE
+     - RW
+     - 0x00000040
+     - Bits 7:0: the Tukey cutoff as a multiple of the weighted mean absolute residual, unsigned with 4 fractional bits (0x40 is 4.0). Bits 31:8 read 0.
+   * - 0x010
+     - STATUS
+     - RO
+     - 0x00000000
+     - Bit 0 BUSY: the core is within a tile pair, from the start of its reference load to its last record word or its drop. Bits 31:1 read 0.
+   * - 0x014
+     - FLAGS
+     - RW1C
+     - 0x00000000
+     - Sticky flags, each cleared by writing 1. Bit 0 REF_FRAMING, bit 1 TST_FRAMING, bit 2 FIT_DEGENERATE, bit 3 FIT_ABORTED. Bit 4 is reserved and reads 0. Bits 31:5 read 0.
+   * - 0x018
+     - TILE_COUNT
+     - RO
+     - 0x00000000
+     - Records sent since the register reset, modulo 2^32
+   * - 0x01C
+     - DROP_COUNT
+     - RO
+     - 0x00000000
+     - Pairs dropped since the register reset, modulo 2^32
+   * - 0x020
+     - LAST_A0
+     - RO
+     - 0x00000000
+     - Record word 0 of the last record sent
+   * - 0x024
+     - LAST_A1
+     - RO
+     - 0x00000000
+     - Record word 1 of the last record sent
+   * - 0x028
+     - LAST_A2
+     - RO
+     - 0x00000000
+     - Record word 2 of the last record sent
+   * - 0x02C
+     - LAST_B0
+     - RO
+     - 0x00000000
+     - Record word 3 of the last record sent
+   * - 0x030
+     - LAST_B1
+     - RO
+     - 0x00000000
+     - Record word 4 of the last record sent
+   * - 0x034
+     - LAST_B2
+     - RO
+     - 0x00000000
+     - Record word 5 of the last record sent
+   * - 0x038
+     - LAST_INLIERS
+     - RO
+     - 0x00000000
+     - Record word 6 of the last record sent
+   * - 0x03C
+     - LAST_FIT_CYCLES
+     - RO
+     - 0x00000000
+     - Bits 15:0: the clk cycles of the last sent tile's fit, from the 64th block result to the sixth pass's parameters. Bits 31:16 read 0.
+
+STATUS and the LAST registers belong to the core and read as their reset values, 0, while the core is in reset. FIT_DEGENERATE and FIT_ABORTED are set from record word 7 when a record is sent, together with the increment of TILE_COUNT. The framing flags and DROP_COUNT change when a pair is dropped.
+
+AXI4-Lite
+~~~~~~~~~
+
+The slave takes one write and one read at a time. A write is accepted once both its address and its data are valid: s_axi_awready and s_axi_wready rise together for one cycle, the register changes at that edge, and s_axi_bvalid rises in the next cycle and holds until s_axi_bready. A new write is not accepted while a response waits. A read address is accepted while no read data waits. s_axi_rvalid rises in the next cycle with the register's value at the acceptance edge and holds until s_axi_rready.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+- A read and a write of one register accepted in the same cycle: the read returns the value from before the write.
+- A write to CONTROL, CONF_THRESHOLD or CUTOFF_MULTIPLE during a tile pair: the pair in progress keeps the values that the core latched at the start of its reference load, and the new values apply from the next pair.
+- Clearing ENABLE during a pair: the pair runs to its record or its drop, and no new pair starts.
+- A flag set and a clear of the same flag in one cycle: the flag is set.
+- A record and a drop reaching the register file in the same axi_clk cycle cannot happen, because a record and a drop are at least one tile load apart.
+- Reads of the six LAST parameter registers across a record boundary can return words of two different tiles. Software that needs one tile's set reads TILE_COUNT before and after them.
+
+Resets
+------
+
+Each reset is synchronized to its own clock in a two-stage synchronizer, so that it is asserted and released at an edge of its clock. The domain enters reset at the second rising edge of its clock after the reset input falls, and leaves it at the second rising edge after the input rises. In test mode the synchronizer is bypassed and the tester controls the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - During and after reset
+   * - rst_n
+     - 4 clk cycles (32 ns)
+     - The tile in progress is dropped without a drop count. ref_tready and tst_tready are low, wrp_tvalid and rec_tvalid are low, the sequence number returns to 0, and both streams' beat counters restart. STATUS and the LAST registers read 0. The register file keeps its contents and answers reads.
+   * - axi_rst_n
+     - 4 axi_clk cycles (64 ns)
+     - The AXI ports are not ready and drive no valid response, and every register returns to its reset value, so ENABLE becomes 0. The core finishes the pair in progress on the configuration that it latched, sends its record, and starts no new pair. Records and drops during the reset are not counted.
+
+A core reset clears the block's stream state but not the sources'. After rst_n the reference and the test source must both restart at beat 0 of the same tile pair. If one source restarts in mid-tile, the framing rules drop the first pair, but the pairing after it is correct only when both sources lost the same number of tiles.
+
+An AXI master must not leave a transaction outstanding across axi_rst_n. A transaction in progress when axi_rst_n falls is abandoned without a response.
+
+Both resets may be asserted together, in any order and at any phase of the two clocks.
