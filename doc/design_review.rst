@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reading concrete cases through it. Each finding below held for the plan as it then stood, and the plan was changed as the table says. The last column names the test or run that covers it, and its state at the commit of this file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Identical tiles give u = v = 0 for every block and a perfect pass 0. Every residual of pass 1 is 0, so the cutoff is 0, no block has r < c, every weight becomes 0 and pass 2 divides 0 by 0. A tile with every block below the confidence threshold reaches 0/0 in pass 1.
+     - high
+     - The cutoff is never below one residual step (1/16 pixel), so a block with r = 0 keeps weight 1. A pass that ends with a weight sum of 0 ends the fit with the last good parameters, an inlier count of 0 and the aborted flag.
+     - Model tests of both rules (model/tests/test_fit.py); bench runs on identical tiles (every confident block an inlier) and on a featureless tile (zero motion, flags set).
+   * - DR-2
+     - At 4 columns with the passes outside the dy loop, dx = 0 is column 0 of pass 2 and its left neighbour was made 272 cycles earlier in pass 1, so the refinement of a minimum at (0, 0) cannot be formed. The same holds at every pass boundary for 4 to 16 columns.
+     - high
+     - dy is the outer loop and the passes run inside it over the same 16 rows, so each row of 17 SADs is complete before the next dy.
+     - Model test at every column count from 4 to 17 on minima at pass boundaries (model/tests/test_match.py); the matching unit bench at 4 and 17 columns against the same vectors.
+   * - DR-3
+     - scan_en was held at 0 in func and at 1 in shift, so the scan enable tree, which drives every scan flop and clock gate, was never timed.
+     - high
+     - shift holds only test_mode at 1 and leaves scan_en free with its 16 ns budget.
+     - Sign-off's sdc and constrained checks, and setup and hold in shift.
+   * - DR-4
+     - A one-cycle core pulse launched at the clk edge between two axi_clk edges is missed by both, so a tile count or a flag is lost on every tile. A one-cycle axi_clk strobe is seen by two clk edges and acts twice.
+     - medium
+     - Core events are held for two clk cycles. No register write starts a core action. Sticky flags sit on axi_clk and a set wins over a clear in the same cycle.
+     - Bench runs with records and drops at both clk phases, and a flag set and cleared in one cycle.
+   * - DR-5
+     - With a radix-2 divider for the cutoff, each later fit pass takes 166 cycles and the fit 940, against the bound of 900.
+     - medium
+     - The residual sweep reads four blocks a cycle, the reciprocal of the cutoff comes from a table seed and one Newton step, and the fit's stages are counted in the specification.
+     - ``FIGURE fit_cycles`` in every bench run, held to 900 by the sign-off goal; the fit unit bench fails above 900.
+   * - DR-6
+     - An asynchronously asserted register reset clears the configuration flops inside the setup window of the core's latching edge, so the core can run a pair on a mix of old and default bits, and the port handshakes fall outside their budgets.
+     - medium
+     - Each reset is asserted and released at an edge of its own clock through its synchronizer. The bypass serves test_mode only.
+     - Bench reset runs at both clock phases; sign-off's crossings check and recovery and removal timing.
+   * - DR-7
+     - A flop next to an SRAM gives about 0.35 ns from clock to output against an input hold of 0.91 ns, so hold fails by about 0.6 ns on 44 pins of each macro.
+     - medium
+     - The SRAM clock pins are clocked about 0.5 ns ahead of their flops, the bit mask is tied high, and delay cells at the pin edge repair the rest with 0.1 ns of margin.
+     - Sign-off hold at slow and fast on the SRAM pins, in the first routed run (not yet run).
+   * - DR-8
+     - Rounding half-up and saturation add about 1.5 to 2 ns to the warp's last filter stage. If the base closes that stage with less slack, the first ECO fails setup within its 150 cells.
+     - medium
+     - The base closes the last filter stage with at least 2 ns of setup slack at the slow corner, and keeps a density limit in its region.
+     - The project's slack floor check on the last stage's endpoints, and sign-off of the first ECO (not yet run).
+   * - DR-9
+     - With leaves built to the fanout limit of 8, a new flop near the register file makes its leaf drive 9 sinks, and the frozen tree allows no new buffer.
+     - medium
+     - The leaves around the register file and the fit's pass-end logic stop at 7 sinks, and the ECO script names the leaf that it uses.
+     - A check of those leaves' fanout on the base layout, after the clock tree (not yet run), and sign-off of the second ECO.
+   * - R2-1
+     - A core reset while the block holds two test strips of the next tile but no reference beat leaves the test stream 512 beats ahead of the reference for good, and a framing error can pair reference n + 1 with test n + 2 from then on.
+     - medium
+     - The interface specification pairs the n-th tiles of the two streams after reset, drops a pair in which either tile is badly framed after both have been taken through their tlast, and requires both sources to restart at the same pair after a core reset.
+     - Bench runs with early and late tlast on each stream and a core reset in mid-traffic, each followed by correct pairs.
+   * - R2-2
+     - With true motion u = 4/16 and 40 featureless blocks at u = 0, confidence 0, step 3 gives the blank blocks weight again after pass 0, and passes 1 to 3 drag u down to about 1.4/16 with 64 inliers.
+     - medium
+     - A block below the confidence threshold has weight 0 in every pass.
+     - Model test of the mixed case (model/tests/test_fit.py) and the bench's mixed-tile run.
+   * - R2-3
+     - A write request crossing as a toggle makes the core act again when either domain is reset alone.
+     - medium
+     - No register write starts a core action: the configuration and ENABLE are levels that the core latches at the start of each pair.
+     - Bench runs with each reset alone, checking that no pair starts without ENABLE.
+   * - R2-4
+     - The synchronized reset reaches thousands of asynchronous clears over a deep buffer tree. A port handshake or a crossing register that clears late can change outside its budget, and STA by default leaves clear-to-output arcs out.
+     - medium
+     - Flops that drive output ports or are read by the other domain take the reset synchronously through D, so they change only at a clock edge. The other flops keep the asynchronous clear, timed by recovery and removal.
+     - Sign-off's timing of the port and crossing paths, and the bench's check that ready and valid outputs fall only at clock edges.

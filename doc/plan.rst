@@ -1,0 +1,216 @@
+Cherkasy-REG plan
+=================
+
+Cherkasy-REG aligns the reference die's tile to the test die's tile ahead of the defect comparator. It measures the motion of each of the 64 test blocks by block matching, fits a six-parameter affine to those motions with five Tukey reweighting passes, and resamples the reference tile through the fit with a separable Keys bicubic filter. The chip carries four instances, one per sensor channel group, so the block is closed once and placed four times.
+
+The block is one flat level, ``cherkasy_reg``, in IHP SG13G2 at 125 MHz. What is seen at its ports and registers is in :doc:`interface`. The arithmetic of each unit is in :doc:`matching`, :doc:`fit` and :doc:`warp`, the sequencing and the register crossings in :doc:`sequencing`, and the floorplan as built in :doc:`floorplan`. This page holds the overall plan and derives its sizes and margins.
+
+Data flow
+---------
+
+A tile pair passes through four phases, which share the reference banks and therefore run in order.
+
+1. Reference load. The reference stream writes one 64-bit beat a cycle into the eight reference banks, 2,048 beats.
+2. Matching. Each test block is compared with a window of +/-8 pixels in the reference by the sum of absolute differences. ``MATCH_COLUMNS`` columns work on horizontal offsets in parallel. The peak search refines each minimum to 1/16 pixel and takes a confidence from its curvature.
+3. Fit. Six passes of weighted least squares over the 64 block results give the affine parameters.
+4. Warp. Every output pixel is mapped through the fit, its 4 x 4 neighbourhood is read from the banks in one cycle, and the filter produces one pixel a cycle. The record follows the last pixel.
+
+The test stream fills two strip buffers of 16 rows. Strips 0 and 1 of the next tile load during the current fit and warp, and strip k + 2 loads as soon as matching has released strip k. The next reference load starts as soon as the warp has issued its last bank read.
+
+Cycle budget
+~~~~~~~~~~~~
+
+A block takes 17 offsets in dy, times the passes over dx, times 16 rows, one row a cycle. With C columns the passes are ceil(17 / C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - 17 columns
+     - 4 columns
+   * - Reference load
+     - 2,048
+     - 2,048
+   * - Matching, 64 blocks
+     - 64 x 272 = 17,408, plus at most 1,000 of pipeline fill and peak refinement
+     - 64 x 1,360 = 87,040, plus at most 1,500
+   * - Fit, six passes
+     - at most 900 (835 planned)
+     - at most 900
+   * - Warp, 16,384 pixels and 8 record words
+     - about 16,420
+     - about 16,420
+   * - Tile pair
+     - about 37,800 against the specification's 40,000
+     - about 107,900 against 110,000
+
+The reference load overlaps only the warp's pipeline drain and record, so the steady-state period is close to the sum of the four phases. The margin at 17 columns is about 2,200 cycles, or 5.5%, and most of it is the matching overhead allowance.
+
+The test stream needs 4,096 cycles a tile at one beat every other cycle. Strip k + 2 has the time of about one block row of matching (8 x 272 = 2,176 cycles at 17 columns) to load its 512 cycles, so a source that keeps up never stalls matching.
+
+The bench measures the period as ``FIGURE tile_cycles`` and every run reports its worst fit latency as ``FIGURE fit_cycles``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Planned cells at 17 columns
+   * - Stream inputs and bank ports
+     - ``reference_store``, ``test_store``
+     - 6,000
+   * - Reference row assembler and test block cache
+     - ``match_fetch``
+     - 9,000
+   * - SAD columns
+     - ``match_column`` (``MATCH_COLUMNS`` of them)
+     - 17 x 2,600 = 44,000
+   * - Minimum, refinement, confidence
+     - ``match_peak``
+     - 6,000
+   * - Robust affine fit
+     - ``fit_solver``
+     - 20,000
+   * - Coordinate generator, gather, filter, record
+     - ``warp_engine``
+     - 16,000
+   * - AXI4-Lite slave, registers, tile sequencer
+     - ``register_file``, ``tile_sequencer``
+     - 4,000
+   * - Total
+     - ``cherkasy_reg``
+     - about 105,000
+
+``MATCH_COLUMNS`` is the sizing parameter, 17 planned and 4 to 17 accepted. The figures above are estimates. The trial synthesis counts the cells, and the parameter is then set within its range to come nearest 105,000 (see the run records).
+
+SRAMs, clock gates and reset synchronizers sit behind the wrappers ``sram_512x32``, ``clock_gate`` and ``reset_sync``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Source
+   * - clk
+     - func
+     - 8.0 ns
+     - port clk
+   * - axi_clk
+     - func
+     - 16.0 ns
+     - port axi_clk, clk divided by two in the chip's clock generator
+   * - clk, axi_clk
+     - shift
+     - 40.0 ns
+     - the 25 MHz scan clock on both ports
+
+axi_clk rises with every other rising edge of clk, so every path between the two domains is a synchronous path with 8 ns of budget, timed by STA. There are no asynchronous clocks and no data synchronizers. Uncertainty is 240 ps for setup and 50 ps for hold in every mode, with 5% derates early and late on cells and nets. Setup is signed off at slow 1.08 V 125 C, hold at slow and fast.
+
+- ``func`` holds test_mode and scan_en at 0.
+- ``shift`` holds test_mode at 1 and the resets inactive, and leaves scan_en free with its 16 ns budget, so that the scan enable tree and both inputs of every scan flop are timed at 40 ns (DR-3).
+
+Each reset passes a two-stage ``reset_sync`` on its own clock, which samples the port and so asserts and releases the domain's reset at a clock edge (DR-6). In test_mode the synchronizer passes the port straight through. Internal flops use the synchronized reset on their asynchronous clear. Flops that drive an output port or are read by the other domain take it synchronously through D, so that reset assertion reaches the ports and the crossing only at a clock edge.
+
+Core events that the register file counts or flags are held for exactly two clk cycles, so exactly one axi_clk edge samples them (DR-4). No register write starts an action in the core: CONTROL and the configuration are levels that the core latches at the start of each pair, so a reset of either domain alone cannot start an action that nobody requested.
+
+Clock gating
+~~~~~~~~~~~~
+
+The matching unit, the fit and the warp each run on their own gated clock from a ``clock_gate`` around sg13g2_slgcp_1, with scan_en on the test enable. The sequencer raises each enable one cycle before the unit's start and keeps it on while the unit is busy or in reset. The matching columns are most of the clocked flops and are idle for the half of each tile period that the fit and the warp take.
+
+Memories
+--------
+
+Ten RM_IHPSG13_1P_512x32_c2_bm_bist macros (416.64 x 191.34 um) sit behind ``sram_512x32``, which ties off the BIST port, ties A_DLY to 1 and ties the bit mask high.
+
+- Reference banks R0 to R7. Pixel (x, y) lies in word w = x div 4 of row y, in bank 2 (y mod 4) + (w mod 2), at address 16 (y div 4) + (w div 2), byte x mod 4. Any window of 4 rows by 8 pixels that starts on a word is one read of all eight banks, and so is any 4 x 4 neighbourhood.
+- Test strips S0 and S1. Strip k of a tile goes to S(k mod 2), at address 32 (y mod 16) + (x div 4).
+
+SRAM timing budget
+~~~~~~~~~~~~~~~~~~
+
+The slow corner Liberty of the macro gives a read access of 6.4 to 6.7 ns from A_CLK and an input hold of 0.85 to 0.91 ns on A_ADDR and A_DIN. We budget the read path as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Period
+     - 8.00
+   * - Setup uncertainty
+     - -0.24
+   * - Read access, derated by 5% (6.7 x 1.05)
+     - -7.04
+   * - Capture flop setup
+     - -0.30
+   * - SRAM clock early against the capture flops
+     - +0.50
+   * - Left for the wire from A_DOUT to the capture flop
+     - about 0.9
+
+A_DOUT is therefore captured in flops against the macro's pin edge with no logic between, and the clock tree gives the SRAM clock pins a branch about 0.5 ns ahead of the flops around them. The same early clock helps the hold into the macro: a flop next to the macro gives about 0.35 ns from clock to output, against a hold of 0.91 ns plus 0.05 ns of uncertainty, so the early branch recovers 0.5 ns and delay cells at the pin edge make up the rest with 0.1 ns of margin (DR-7). The inputs' setup has several nanoseconds to spare, because addresses, data and controls come straight from flops next to the macro.
+
+Floorplan
+---------
+
+The outline is a 4:1 rectangle with the long edges north and south, between the acquisition block and the defect comparator, sized at 55% starting utilization. We define starting utilization as the standard-cell area after scan insertion plus the SRAM area, over the core area, at the floorplan. At the plan's estimate of 2.2 mm2 of cells and 0.80 mm2 of SRAM the core is about 5.5 mm2, or about 4,700 x 1,170 um. The synthesized area sets the real figure, and RTL freeze fixes it (:doc:`floorplan`).
+
+- The SRAMs sit in two rows against the north and south core edges, R0 R1, gap, R2 R3 S0 on the north in orientation R0 and R4 R5, gap, R6 R7 S1 on the south in MX, so that every macro's pins face the centre band. The gap of about 100 um carries the stream pins and vertical wiring and is kept free of cells.
+- The centre band holds the bank flops, the row assembler, the test block cache and the warp engine, with the warp's output stage below the south gap. The columns and the peak search fill the east third, next to S0, S1 and the test pins. The register file, the sequencer and the fit fill the west third, at the AXI pins.
+- Signals use Metal1 to Metal5. The SRAMs block Metal1 and Metal3 and most of Metal2 and Metal4, while Metal5 is free over them. The bank buses leave each macro on its pin edge and run east-west inside the centre band. The band is about 750 um high, about 1,750 tracks on each of Metal3 and Metal5, against 256 bits of bank data, 384 bits of broadcast to the columns and the local wiring.
+- Each bank bus is registered at the macro, again at the centre, and again at the entrance to the east third. The stream inputs and outputs are registered at their pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - North
+     - ref_*, tst_*, clk, rst_n
+   * - South
+     - wrp_*, rec_*
+   * - West
+     - s_axi_*, axi_clk, axi_rst_n, scan_*, test_mode
+   * - East
+     - none
+
+Power grid
+~~~~~~~~~~
+
+The grid uses Metal1 followpins, TopMetal1 straps running north-south that carry the block's power pins, and Metal5 straps running east-west over the SRAM rows that reach the macros' Metal4 supply pins (VDD!, VDDARRAY!, VSS!). Metal5 straps over the logic stay sparse, so that Metal5 keeps its tracks for the east-west buses. TopMetal2 is the chip's. The specification allows 3% of static drop on each rail for the block, and the chip's TopMetal2 grid above it has its own share, since the drops of the two levels add.
+
+Clock tree
+~~~~~~~~~~
+
+clk enters at the north gap and axi_clk at the west edge. The trees respect the library's fanout limit of 8, gate each unit's clock through its ``clock_gate``, and give the SRAM clock pins their early branch. axi_clk's tree is balanced to clk's insertion delay at the crossing registers. In both trees the leaves around the register file and the fit's pass-end logic stop at 7 sinks, so that the second ECO's flops can join them without breaking the fanout limit (DR-9).
+
+Scan
+~~~~
+
+Full scan in 8 chains of equal length, driven from scan_in[7:0] to scan_out[7:0] under scan_en. Flops are swapped for scan flops after the floorplan and the chains are stitched by location after a first global placement. The axi_clk flops form the head of one chain, followed by a lockup latch before its clk flops. No chain ends on a synchronizer's first stage. scan_en gets a buffer tree.
+
+ECO provisions
+--------------
+
+- First ECO: round half-up and saturate at 255 in the warp's last filter stage. That stage closes in the base with at least 2 ns of setup slack at the slow corner, enough for a carry-in and a saturation multiplexer (DR-8), and its region keeps a placement density limit, so that up to 150 cells fit without moving more than 1% of the instances.
+- Second ECO: a sticky status bit, set when a fit pass ends with fewer than 16 blocks of nonzero weight, read and cleared over AXI4-Lite in FLAGS bit 4, which the base reserves. The fit already counts each pass's blocks of nonzero weight. The ECO adds a comparator, a flop that holds the pass-end event for two clk cycles, the sticky flop on axi_clk, each on a clock leaf with a free slot, and the read and clear logic. Both flops join existing scan chains.
+- Each ECO is a patch in eco/ applied by make to a copy of the RTL and a script on the routed base database. Macros, pins, power grid and clock tree stay frozen. The revisions are base, eco1 and eco2, variants of one sign-off configuration.
+
+Verification
+------------
+
+- The Python model in model/ follows this specification bit for bit and writes the bench's vectors into tests/cases/.
+- The self-checking bench in tb/ drives both streams and the AXI4-Lite port, checks every warped pixel and record word against the model, and holds the reset, framing and crossing cases of :doc:`interface`. Its runs are listed in :doc:`verification`.
+- Unit benches in tests/unit/ check each unit against the model, matching at 4 and at 17 columns.
+- Sign-off runs the bench on the RTL and on the netlists, coverage and mutants, equivalence, crossings, timing in both modes at both corners, the layout checks and the decks.
