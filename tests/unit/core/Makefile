@@ -1,0 +1,35 @@
+# Run from the repository root: make -f tests/unit/core/Makefile
+BUILD := build/unit_core
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODEL := $(SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCHES := register_file_tb stores_tb
+TIME_LIMIT := 120
+
+register_file_tb_RTL := rtl/register_file.sv
+stores_tb_RTL := rtl/reference_store.sv rtl/test_store.sv rtl/tile_sequencer.sv rtl/sram_512x32.sv $(SRAM_MODEL)
+
+.PHONY: all $(addprefix run-,$(BENCHES))
+
+all: $(addprefix run-,$(BENCHES))
+
+define bench_build
+$(BUILD)/$(1)/bench: tests/unit/core/$(1).sv $$($(1)_RTL)
+	@test -n "$$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+	mkdir -p $(BUILD)/$(1)
+	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module $(1) -Mdir $(BUILD)/$(1) -o bench $$^ > $(BUILD)/$(1)/build.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/build.log; exit 1; }
+endef
+
+$(foreach bench,$(BENCHES),$(eval $(call bench_build,$(bench))))
+
+# The simulator notes the $$finish on a line of its own after the bench's
+# last line, so that line is left out before the pass line is looked for.
+$(addprefix run-,$(BENCHES)): run-%: $(BUILD)/%/bench
+	@log=$(BUILD)/$*/run.log; \
+	timeout $(TIME_LIMIT) $< +verilator+seed+1 +verilator+rand+reset+2 +verilator+quiet > $$log 2>&1; code=$$?; \
+	last=$$(grep -v -E '^- .*: Verilog \$$finish$$' $$log | tail -n 1); \
+	if [ $$code -ne 0 ]; then echo "FAIL $*: exit code $$code, see $$log"; exit 1; \
+	elif grep -q -E 'ERROR|%Error|UNIT FAIL' $$log; then echo "FAIL $*: errors in $$log"; exit 1; \
+	elif [ "$$last" != "UNIT PASS" ]; then echo "FAIL $*: no pass line, see $$log"; exit 1; \
+	else echo "pass $*: $$(grep -m 1 'checks' $$log)"; fi
