@@ -1,0 +1,96 @@
+DESIGN := cherkasy_reg
+BUILD := build/$(DESIGN)
+THREADS := 8
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PYTHON := python3
+
+export BUILD_DIR := $(BUILD)
+export THREADS
+
+include tools/flow.mk
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all flow synth floorplan place check test FORCE
+
+all: flow
+
+flow: place check
+
+# A stage runs again when the content of its inputs or its command changes.
+# Each hash file is rewritten only then, so dates of a fresh checkout do not
+# count.
+define stamp
+@mkdir -p $(BUILD)
+@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# A stage's log and its wall time in seconds.
+define run
+@echo "$(1): $(2)"
+@start=$$(date +%s); $(2) > $(BUILD)/$(1).log 2>&1 || { tail -n 30 $(BUILD)/$(1).log; exit 1; }; \
+  echo $$(( $$(date +%s) - start )) > $(BUILD)/$(1).seconds
+endef
+
+FLOW_COMMON := flow/setup.tcl constraints/func.sdc constraints/shift.sdc constraints/ports.tcl $(PNR_SETUP)
+
+# SYNTHESIS
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.hash: FORCE
+	$(call stamp,$(RTL) tools/synth.tcl constraints/func.sdc constraints/ports.tcl,$(synth_command) $(SYNTH_VERSION))
+
+$(BUILD)/synth.v: $(BUILD)/synth.hash
+	$(call run,synth,$(synth_command))
+
+# FLOORPLAN, SCAN SWAP AND POWER GRID
+floorplan: $(BUILD)/pdn.odb
+
+$(BUILD)/floorplan.hash: $(BUILD)/synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON),$(call pnr_command,flow/floorplan.tcl) $(PNR_VERSION))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash
+	$(call run,floorplan,$(call pnr_command,flow/floorplan.tcl))
+
+$(BUILD)/scan.hash: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$< flow/scan_swap.tcl $(FLOW_COMMON),$(call pnr_command,flow/scan_swap.tcl) $(PNR_VERSION))
+
+$(BUILD)/scan.odb: $(BUILD)/scan.hash
+	$(call run,scan,$(call pnr_command,flow/scan_swap.tcl))
+
+$(BUILD)/pdn.hash: $(BUILD)/scan.odb FORCE
+	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON),$(call pnr_command,flow/pdn.tcl) $(PNR_VERSION))
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.hash
+	$(call run,pdn,$(call pnr_command,flow/pdn.tcl))
+
+# PLACEMENT AND ITS TIMING
+place: $(BUILD)/place.odb $(BUILD)/place_func.summary.txt $(BUILD)/place_shift.summary.txt
+
+$(BUILD)/place.hash: $(BUILD)/pdn.odb FORCE
+	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON),$(call pnr_command,flow/place.tcl) $(PNR_VERSION))
+
+$(BUILD)/place.odb: $(BUILD)/place.hash
+	$(call run,place,$(call pnr_command,flow/place.tcl))
+
+$(BUILD)/place_%.hash: $(BUILD)/place.odb FORCE
+	$(call stamp,$< flow/report.tcl $(FLOW_COMMON) $(PNR_SETUP),$(call pnr_report_command,flow/report.tcl) $(PNR_VERSION))
+
+$(BUILD)/place_%.summary.txt: $(BUILD)/place_%.hash
+	$(call run,place_$*_report,env STAGE=place MODE=$* $(call pnr_report_command,flow/report.tcl))
+
+# CHECKS
+check: $(BUILD)/floorplan_check.txt
+
+$(BUILD)/floorplan_check.hash: $(BUILD)/place.odb FORCE
+	$(call stamp,$(BUILD)/pdn.def $(BUILD)/place.def scripts/check_floorplan.py flow/setup.tcl,$(PYTHON) scripts/check_floorplan.py)
+
+$(BUILD)/floorplan_check.txt: $(BUILD)/floorplan_check.hash
+	@echo "check: scripts/check_floorplan.py"
+	@$(PYTHON) scripts/check_floorplan.py --build $(BUILD) > $@.new 2> $(BUILD)/floorplan_check.log || { grep -v '^PASS' $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -n 1 $@
+
+test:
+	$(PYTHON) -m pytest -q tests/floorplan

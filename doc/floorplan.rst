@@ -1,0 +1,252 @@
+Cherkasy-REG floorplan and clocking
+===================================
+
+The block is a 4:1 rectangle with its long edges north and south. Ten 512 x 32 SRAMs stand in two rows against the north and south core edges with their pins facing the band between them, which holds the bank flops, the row assembler, the test block cache and the warp. The register file, the sequencer and the fit sit in the west part at the AXI pins, and the columns and the peak search in the east part next to the test strips. The figures are those of the current run on the full RTL, from the reports that ``make flow`` writes to build/cherkasy_reg/. The scripts are in flow/.
+
+Outline
+-------
+
+We define starting utilization as the standard-cell area after scan insertion plus the SRAM area, over the core area, at the floorplan. The floorplan script sums the netlist's cells, counting every flop at the area of its scan twin, since the swap follows the floorplan, and sizes the core for 55%. It then solves for a 4:1 die around a core margin of 9.6 um across (20 sites) and 11.34 um up (3 rows), which leaves room for pin access and keeps the rows and the cells' tracks on one grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cell area after the scan swap
+     - 1,950,094 um2 (1,683,781 um2 synthesized, 18,308 flops at 14.5 um2 more each)
+   * - SRAM area, ten macros of 416.64 x 191.34 um
+     - 797,199 um2
+   * - Core area at 55%
+     - 4,995,094 um2
+   * - Core
+     - 4510.08 x 1107.54 um (293 rows)
+   * - Die
+     - 4529.28 x 1130.22 um, ratio 4.007
+   * - Starting utilization
+     - 55.00%
+   * - Utilization after placement (ties, repair buffers and the scan enable tree added)
+     - 56.3%
+
+Synthesis counts 94,706 logic cells (buffers and ties aside) and 3 clock gates. The plan estimated 2.2 mm2 of cells and a core of about 4,700 x 1,170 um. The RTL as built needs 11% less area. The outline is fixed at RTL freeze.
+
+Macros
+------
+
+The macros are found by name (u_reference_store/u_bankK/u_macro and u_test_store/u_stripK/u_macro) and placed on the site grid, 9.6 um apart within a row. The north row is in R0 and the south row in MX, so that the pin edge of every macro faces the band. Each row leaves a gap of 100.32 um between its second and third macro for the stream pins and the vertical wiring into the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West to east
+     - Orientation
+     - Lower edge
+   * - North
+     - R0 (bank 0), R1, gap, R2, R3, S0 (strip 0)
+     - R0
+     - 927.54 um, flush with the core's top
+   * - South
+     - R4, R5, gap, R6, R7, S1
+     - MX
+     - 11.34 um, flush with the core's bottom
+
+Both rows run from x = 1158.72 um to 3371.04 um, so the west and east parts are 1149 um wide each. The gaps lie at x = 2001.60 to 2101.92 um.
+
+Keep-outs
+~~~~~~~~~
+
+- Each macro has a halo of 7.56 um (two rows) on every side that faces the core, as a placement blockage owned by the macro, and the rows under it are cut. On the pin edge this leaves the router room to reach the pins, and the capture flops stand right behind it.
+- Both gaps are hard placement blockages from the band to the core edge.
+- The check finds no cell in a halo or a gap.
+
+Density limits
+~~~~~~~~~~~~~~
+
+Global placement aims at a density of 0.62 and holds two areas to lower limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Box (um)
+     - Limit
+     - After placement
+   * - Centre band, between the macro halos
+     - 1158.72, 210.24 to 3371.04, 919.98
+     - 70%
+     - 38.6%
+   * - ECO room, the warp's last filter stage above the south gap
+     - 1901.60, 210.24 to 2201.92, 360.24
+     - 50%
+     - 24.2%
+
+The placer keeps these limits, but the legalizer, its placement check and sign-off take a blockage with a density limit for a hard blockage and would empty the area. The floorplan therefore keeps the two areas as empty regions (density_band and density_eco), and the placement stage puts the limits in only while global placement runs. The ECO room is where the first ECO's carry-in and saturation stage goes, so that up to 150 cells fit without moving other cells.
+
+Pins
+----
+
+Pins are placed by interface with the placer's wire-length search inside each region. North and south pins stay 7.56 um clear of the macro halos, so that their wires go straight down on Metal2 and Metal4. West pins are on Metal3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Place
+     - Count
+   * - North
+     - ref_*, clk, rst_n
+     - north gap
+     - 69
+   * - North
+     - tst_*
+     - the 150 um east of S0's halo, above the columns
+     - 67
+   * - South
+     - wrp_*, rec_*
+     - south gap
+     - 46
+   * - West
+     - s_axi_*, axi_clk, axi_rst_n, scan_*, test_mode
+     - whole edge
+     - 126
+   * - East
+     - none
+     -
+     - 0
+
+Power grid
+----------
+
+- Metal1 followpins, 0.44 um wide, on every row.
+- TopMetal1 straps north-south, 2.2 um wide, VDD and VSS 5 um apart, a pair every 75.6 um, from die edge to die edge. They are the block's supply pins. The rails join them by stacked vias where they cross.
+- Over each SRAM, Metal5 straps east-west, 2.0 um wide, a VDD and VSS pair every 10 um, cross the macro's Metal4 supply pins (VDD!, VDDARRAY!, VSS!) and join the TopMetal1 straps above. VDDARRAY! is on VDD.
+- No Metal5 over the logic. A Metal5 strap over a row blocks the rails' stacked vias within about 7 um, so that the grid's channel check fails, and joining the strap to the rail below instead builds a wall of vias along the whole strap that closes Metal2 to Metal4 to vertical wiring (3,700 global-route cells without vertical capacity in a trial). Metal5 keeps all its tracks for the bank buses.
+- TopMetal2 is the chip's and is not used.
+
+The specification allows 3% of static drop on each rail for the block, since the chip's TopMetal2 grid has a share of its own. An early reading at placement, at the slow corner with default activity (63 mW) and the grid fed along its TopMetal1 straps, gives 1.20% on VDD and 1.21% on VSS. This is an estimate: the final figure comes from sign-off with the workload's activity and the chip's feed points.
+
+The power grid stage fails if any supply pin of a cell or macro is on no net or a supply net has a shape that is not connected, and the placement stage repeats the first check after scan stitching and repair.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Port and edge
+   * - clk
+     - func
+     - 8.0 ns
+     - clk, north gap
+   * - axi_clk
+     - func
+     - 16.0 ns, rising with every other rising edge of clk
+     - axi_clk, west edge
+   * - clk, axi_clk
+     - shift
+     - 40.0 ns, the scan clock on both ports
+     - as in func
+
+Both modes have 240 ps of setup and 50 ps of hold uncertainty and 5% early and late derates on cells and nets. axi_clk and clk are related clocks, so every crossing is timed with 8 ns of budget. Port budgets count from the mean clock arrival at the registers, and every port is driven by sg13g2_buf_4 and loaded with 15 fF. The constraints are constraints/func.sdc and constraints/shift.sdc, with the stream and AXI budgets in constraints/ports.tcl, which both source.
+
+- ``func`` holds test_mode and scan_en at 0. rst_n and axi_rst_n are asynchronous and bounded to 4.0 ns to the first stage of their synchronizers, with hold cut on them. The scan ports keep 40% of the period.
+- ``shift`` holds test_mode at 1 and both resets inactive, and leaves scan_en free with 16 ns of its 40 ns period, so the scan enable tree and both inputs of every scan flop are timed.
+
+The clock tree is not built yet. clk enters at the north gap and axi_clk at the west edge, as the plan's trees need.
+
+Scan
+----
+
+Every flop is swapped for its scan twin after the floorplan and before the power grid, and the chains are stitched by location after a first global placement on wire length. The timed placement follows the stitch.
+
+- 18,308 flops in 8 chains of 2,288 or 2,289, from scan_in[k] to scan_out[k].
+- Chain 0 starts with the 132 axi_clk flops, then a lockup latch (sg13g2_dllrq_1, open while axi_clk is low, reset tied high), then clk flops. scan_in[0] is therefore timed on axi_clk in both modes.
+- The clk flops are cut into eight bands from south to north, one for each chain. A chain runs east on the lower half of its band and back west on the upper half, so that it starts and ends near the scan ports on the west edge.
+- The first stage of each reset synchronizer is followed directly by its second stage, so no chain ends on a first stage and its output feeds only the second stage.
+- scan_out was tied low in the RTL. The stitch replaces its driver with a buffer from the chain's last flop.
+- scan_en reaches all 18,308 scan enables and the 3 clock gates' test enables through a tree of 3,107 buffers and inverters with a fanout of at most 8.
+
+The stitch writes the chains in order to scan_chains.json and the entries that the sign-off configuration needs (the inserted scan ports and enable, the lockup latch) to scan_inserted.toml, both in the build folder.
+
+Placement
+---------
+
+Placement is timing-driven at the slow corner with the scan flops, the clock gates, the derates and the uncertainty in place, and ideal clocks. The placed design has 110,456 instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - func
+     - shift
+   * - Worst setup slack, slow corner
+     - +0.58 ns (SRAM read into its capture flop)
+     - +14.03 ns (scan_en into the test block cache)
+   * - Total negative slack
+     - 0
+     - 0
+   * - Worst hold slack before the tree, slow / fast
+     - -0.54 / -0.23 ns (SRAM inputs)
+     - -0.54 / -0.23 ns
+   * - Global-route cells that overflow (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15 kept free)
+     - 0
+     -
+
+The target at placement is a worst slack of -0.40 ns or better in func. The worst paths are the SRAM reads (6.72 ns from A_CLK at the slow corner with the derate) into the flops behind the pin edge, which the early SRAM clock branch will relieve. The hold misses are the SRAM inputs that DR-7 describes, to be repaired after the tree.
+
+The units land as planned, but for the peak search, which sits mostly in the band next to the fetch, and the warp, which leans west towards the fit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (flops)
+     - West third
+     - Middle third
+     - East third
+   * - Columns (3,213)
+     - 0%
+     - 3%
+     - 97%
+   * - match_fetch (6,452)
+     - 0%
+     - 31%
+     - 69%
+   * - match_peak (994)
+     - 1%
+     - 78%
+     - 21%
+   * - fit_solver (4,343)
+     - 100%
+     - 0%
+     - 0%
+   * - warp_engine (1,907)
+     - 63%
+     - 37%
+     - 0%
+   * - register_file, tile_sequencer (460)
+     - 100%
+     - 0%
+     - 0%
+
+Stage times on 8 threads: synthesis 5 s, floorplan 1 s, scan swap under 1 s, power grid 1 s, placement and stitching 14 s, the two timing reports 3 s and the floorplan check 15 s, so the flow takes about 40 s from RTL to the checked placement.
+
+Checks
+------
+
+scripts/check_floorplan.py reads the DEF files of the power grid and placement stages in OpenROAD and holds them and the flow's settings to this page: the outline and its 55%, the macros' names, rows, orientation, grid and overlap, the halos and gaps with no cell inside, the density limits, the pins by edge and their reach, the routing layers (signals and clocks on Metal2 to Metal5), the supply layers (Metal1, Metal5, TopMetal1), and the chains, their lengths, the lockup latch, the synchronizer pairs and the scan enable tree. It fails on any miss, missing file or fact it cannot read, and ``make flow`` runs it after placement. tests/floorplan shows it fail on a turned macro, a moved pin, a chain that ends on a synchronizer's first stage, a wrong utilization and broken facts.
+
+The flow also fails on an unconstrained endpoint or port (the constraint check of each timing report, in both modes), on an SDC name that matches nothing, on a macro placed outside the core or over another, and on a supply pin on no net.
+
+An early sign-off run on the placed DEF passes its lock, exceptions and constrained checks. Its sdc check passes only where the sign-off configuration gives a budget for every port that the SDC times, so it also needs entries for the scan ports in func (3.2 ns each way) and for the stream, result and AXI ports in shift (their func budgets), which the specification's limits leave out. With those entries the early run gives no failure.
+
+Not done yet
+------------
+
+- Clock tree, routing and the reports after them, so hold, clock slew and the early SRAM clock are not yet checked.
+- The static drop above is an early reading, not sign-off's.
+- The peak search and the warp are not held to their planned parts of the floorplan.

@@ -1,0 +1,87 @@
+# PLATFORM
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram RM_IHPSG13_1P_512x32_c2_bm_bist
+set top cherkasy_reg
+set build $::env(BUILD_DIR)
+set ::clock_tree_built 0
+
+# CORNERS
+# Setup is closed at the slow corner, hold at both.
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
+
+# CELLS
+# Clock gates and lockup latches are placed by hand, never by repair. The
+# second size of the reset flop is barred as the platform bars it.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
+
+# SCAN
+# Each flop of the netlist and its scan twin.
+set scan_twin {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# Settings of the place-and-route tool beyond OpenROAD's own commands.
+if {[info exists ::env(PNR_SETUP)]} { source $::env(PNR_SETUP) }
+
+# MODE AND WIRES
+# The constraints of one mode, the platform's wire values and the routing
+# layers, once the design is loaded. Signals stay on Metal1 to Metal5, where
+# Metal1 serves only pin access. TopMetal2 belongs to the chip.
+proc read_mode {mode} {
+  read_sdc constraints/$mode.sdc
+  source $::platform/setRC.tcl
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+}
+
+# SUPPLIES
+# Every supply pin of every cell and macro must sit on its net, including the
+# cells that scan and repair put in after the grid.
+proc check_supplies {} {
+  global_connect
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        error "supplies: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+      }
+    }
+  }
+}
+
+# ROUTING RESOURCES
+# Shares of each layer that global routing keeps free. Metal2 carries most
+# pin access and slows detailed routing when crowded, so it keeps most. Set
+# only before global routing, as the placer would read them too.
+proc set_route_adjustments {} {
+  foreach {layer share} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
+
+# PLACEMENT DENSITY
+# Global placement keeps these limits, in percent, in the regions of the same
+# names that the floorplan draws. The legalizer, its check and sign-off take a
+# blockage with a limit for a hard one, so the limits stand only while global
+# placement runs.
+set density_limits {density_band 70 density_eco 50}
+proc with_density_limits {script} {
+  set block [ord::get_db_block]
+  set limits {}
+  foreach {name density} $::density_limits {
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} { error "placement: the floorplan has no region $name" }
+    foreach box [$region getBoundaries] {
+      set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      $blockage setMaxDensity $density
+      lappend limits $blockage
+    }
+  }
+  uplevel 1 $script
+  foreach blockage $limits { odb::dbBlockage_destroy $blockage }
+}
