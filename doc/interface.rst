@@ -342,7 +342,7 @@ Requests that meet
 Resets
 ------
 
-Each reset is synchronized to its own clock in a two-stage synchronizer, so that it is asserted and released at an edge of its clock. The domain enters reset at the second rising edge of its clock after the reset input falls, and leaves it at the second rising edge after the input rises. In test mode the synchronizer is bypassed and the tester controls the reset.
+Each reset is synchronized to its own clock, so that it is asserted and released at an edge of that clock. The domain enters reset at the third rising edge of its clock after the reset input falls, and from that edge on its ports show the state given below. A handshake that completes on that edge is still a transfer at the port. The domain leaves reset at the third rising edge after the input rises, and a port may accept a transfer in the cycle that follows. In test mode the synchronizer is bypassed and the tester controls the reset.
 
 .. list-table::
    :header-rows: 1

@@ -116,7 +116,7 @@ axi_clk rises with every other rising edge of clk, so every path between the two
 - ``func`` holds test_mode and scan_en at 0.
 - ``shift`` holds test_mode at 1 and the resets inactive, and leaves scan_en free with its 16 ns budget, so that the scan enable tree and both inputs of every scan flop are timed at 40 ns (DR-3).
 
-Each reset passes a two-stage ``reset_sync`` on its own clock, which samples the port and so asserts and releases the domain's reset at a clock edge (DR-6). In test_mode the synchronizer passes the port straight through. Internal flops use the synchronized reset on their asynchronous clear. Flops that drive an output port or are read by the other domain take it synchronously through D, so that reset assertion reaches the ports and the crossing only at a clock edge.
+Each reset passes a ``reset_sync`` on its own clock, which samples the port and so asserts and releases the domain's reset at a clock edge (DR-6). Two of its flops form the synchronizer and a third repeats the second one cycle later. Internal flops take the third flop's output (``rst_n``) on their asynchronous clear. Flops that drive an output port or are read by the other domain take the second flop's output (``sync_rst_n``) through D, so that reset assertion reaches the ports and the crossing only at a clock edge. Because ``sync_rst_n`` leads by one cycle, both kinds enter and leave reset at the same edge, the third rising edge after the port changes, and no port accepts a transfer while the logic behind it is in reset. In test_mode both outputs pass the port straight through.
 
 Core events that the register file counts or flags are held for exactly two clk cycles, so exactly one axi_clk edge samples them (DR-4). No register write starts an action in the core: CONTROL and the configuration are levels that the core latches at the start of each pair, so a reset of either domain alone cannot start an action that nobody requested.
 

@@ -158,11 +158,11 @@ axi_clk rises with every other rising edge of clk, so each path between the doma
    * - ``enable_setting``, ``conf_threshold_setting``, ``cutoff_multiple_setting``
      - axi_clk to clk
      - register flops
-     - axi_rst_n, through D
+     - the register domain's sync_rst_n, through D
    * - ``status_busy``, ``last_a0`` to ``last_b2``, ``last_inliers``, ``last_fit_cycles``
      - clk to axi_clk
      - sequencer flops
-     - rst_n, through D
+     - the core's sync_rst_n, through D
    * - ``record_event``, ``drop_event``, ``event_flags``
      - clk to axi_clk
      - sequencer flops
@@ -172,7 +172,7 @@ axi_clk rises with every other rising edge of clk, so each path between the doma
 - STATUS BUSY is high from the cycle after ``load_start`` until the cycle after the phase has returned to IDLE and the warp is idle.
 - The sequencer watches the record at the ports. The flops ``watch_valid``, ``watch_last`` and ``watch_data`` copy the handshake, tlast and data of rec_* every cycle, and the word then updates its LAST register one cycle after its transfer. LAST_FIT_CYCLES takes the fit's cycle count, latched at ``warp_start``, with the last word.
 - The record event rises two cycles after the transfer of record word 7 and the drop event in the cycle after the drop. Each is held for exactly two clk cycles, so exactly one axi_clk edge sees it. ``event_flags`` holds the record's word 7 bits 1:0 (FIT_ABORTED, FIT_DEGENERATE) or the drop's {TST_FRAMING, REF_FRAMING}.
-- The event flops have no reset. Their triggers are held at 0 during a core reset, so they clear within two cycles, and an event raised just before the reset still reaches the register file whole. A record whose last word is accepted on the edge at which the core enters reset is still counted.
+- The event flops have no reset. Their triggers are held at 0 during a core reset, so they clear within two cycles, and an event raised just before the reset still reaches the register file whole. A record whose last word is accepted on the edge at which the core enters reset is still counted, because ``watch_valid`` takes rst_n, which falls only after that edge, through D.
 - The sticky flags and the counters sit on axi_clk. A set and a clear of one flag in the same cycle leave it set.
 
 AXI4-Lite timing
@@ -183,26 +183,28 @@ AXI4-Lite timing
 Resets inside
 -------------
 
-Flops that drive an output port, or that the other domain reads, take their reset through D. All others use the synchronized reset on their asynchronous clear. The flops that take it through D clear one edge later than the rest, at the first rising edge after the domain has entered reset.
+Each domain's ``reset_sync`` gives two resets. rst_n, from its third flop, goes to the asynchronous clears. sync_rst_n, from its second flop, is one cycle earlier and goes to the flops that drive an output port or that the other domain reads, which take it through D. Both kinds of flop therefore enter reset at the same edge, the third rising edge after the reset port falls, and leave it at the third rising edge after the port rises. Every module with flops of the second kind has a ``sync_rst_n`` input: ``reference_store``, ``test_store``, ``tile_sequencer``, ``fit_solver``, ``warp_engine`` with ``warp_output``, and ``register_file``.
 
 Core reset
 ~~~~~~~~~~
 
 - The phase returns to IDLE, the sequence number to 0 and both beat counters to 0. The test store's parity and strip flags are cleared. The matching unit, the fit and the warp are reset with it, and their clock enables are held on.
-- ref_tready, tst_tready, STATUS and the LAST registers are 0 from the first edge after the core enters reset. A beat accepted or a word sent on that edge belongs to the dropped tile.
+- ref_tready, tst_tready, wrp_tvalid, rec_tvalid, STATUS and the LAST registers are 0 from the edge at which the core enters reset. A beat accepted on that edge belongs to the dropped tile.
 - The configuration copies keep their values and are overwritten at the next pair's start.
-- After the reset the sequencer starts a pair as soon as ENABLE is 1, and the test store takes beats at once.
+- After the reset the sequencer starts a pair as soon as ENABLE is 1, and the test store takes beats at once. tst_tready is high in the first cycle after the reset.
 
 Register reset
 ~~~~~~~~~~~~~~
 
-- Every register returns to its reset value, so ENABLE becomes 0. The AXI outputs are low from the first axi_clk edge after the domain enters reset.
+- Every register returns to its reset value, so ENABLE becomes 0. The AXI outputs are low from the axi_clk edge at which the domain enters reset, and s_axi_arready is high again in the first cycle after it.
 - The core keeps the configuration that it latched and finishes the pair in progress. Events that arrive while the register file is in reset are not counted.
 
 Clock gating
 ------------
 
-The sequencer drives one enable flop for each gated unit. The flops are set during a core reset, so that every unit is clocked through its reset, including the flops that take their reset through D. Each gate has scan_en on its test enable.
+The sequencer drives one enable flop for each gated unit. The flops are set by the core reset, so that every unit is clocked through its reset, including the flops that take their reset through D. Each gate has scan_en on its test enable.
+
+The enable flops are set at the edge at which the core enters reset, so a unit whose clock was off sees its first clock edge of the reset one cycle later. Its flops that take sync_rst_n through D then clear one edge after its other flops. This is harmless: wrp_tvalid and rec_tvalid are already low whenever the warp clock is off, and the fit's results are read only at warp_start, which the reset holds low.
 
 .. list-table::
    :header-rows: 1
@@ -221,3 +223,12 @@ The sequencer drives one enable flop for each gated unit. The flops are set duri
      - in WARP_ARM and WARP, and in the cycle after each cycle of ``warp_busy``
 
 The enable rises with the arming phase, one cycle before the start pulse. Because it follows the unit's busy flag with one cycle of delay, the unit always sees one more edge after its busy flag falls, which clears a done pulse given in the same cycle. The fit is clocked through matching, since it takes each block result as it is made and starts on the 64th.
+
+Verification
+------------
+
+``make -f tests/unit/core/Makefile`` runs three benches in Verilator from the repository root.
+
+- ``register_file_tb`` checks the register map, byte strobes, the AXI4-Lite handshakes, events at both phases of axi_clk and the register reset, including the AXI outputs in the first cycle of the reset and an access in the first cycle after it.
+- ``stores_tb`` runs the two stores and the sequencer against models of the other units through good and badly framed tiles, drops and two core resets. One of the resets enters on the edge that takes the last record word, which is still counted.
+- ``reset_tb`` runs the whole block with the kit's SRAM and cell models. It lowers each reset input for its minimum time, twice for axi_rst_n and four times for rst_n, at both phases of s_axi_awready and tst_tready, with a pixel waiting on wrp_tready and with the last record word waiting on rec_tready. In the first cycle in which the asynchronously cleared flops are in reset it expects ref_tready, tst_tready, s_axi_awready, s_axi_wready, s_axi_arready, wrp_tvalid and rec_tvalid low. In the first cycle after each reset it offers a transfer and checks that it is taken once and acted on. The pairs are identical tiles, so every complete pair must return the reference tile, zero parameters and 64 inliers.

@@ -19,6 +19,10 @@ Ports
      - in
      - 1 each
      - Gated core clock and synchronized reset, active low
+   * - sync_rst_n
+     - in
+     - 1
+     - The same reset one cycle earlier, for the flops that take it through D
    * - warp_start
      - in
      - 1
@@ -31,10 +35,6 @@ Ports
      - in
      - 7, 2, 16
      - Record fields, sampled at warp_start (fit_status is {fit_aborted, fit_degenerate})
-   * - warp_abort
-     - in
-     - 1
-     - Pulse: return to idle at once
    * - bank_read, bank_address
      - out
      - 1, 72
@@ -60,7 +60,7 @@ Ports
      - 1 each
      - Busy from the cycle after warp_start to the cycle of warp_done. warp_done pulses in the cycle after the eighth record word is accepted.
 
-The tile's sequence number enters on ``sequence_number`` because ``sequence`` is a keyword of SystemVerilog. The ``wrp_`` and ``rec_`` outputs go straight to the block's ports, so their flops use a synchronous reset. All other outputs come from flops with an asynchronous reset.
+The tile's sequence number enters on ``sequence_number`` because ``sequence`` is a keyword of SystemVerilog. The ``wrp_`` and ``rec_`` outputs go straight to the block's ports, so their flops take sync_rst_n through D. All other outputs come from flops cleared asynchronously by rst_n.
 
 Coordinate generator
 --------------------
@@ -220,12 +220,12 @@ Record
 
 After the transfer of the last pixel, the eight record words go out on ``rec_`` in the format of the interface specification (section Record): a0, a1, a2, b0, b1, b2, the inlier count in bits 6 to 0, and the sequence number in bits 31 to 16 with fit_aborted in bit 1 and fit_degenerate in bit 0. All of them are the values sampled at warp_start. rec_tlast is high on word 7. warp_done pulses in the cycle after word 7 is accepted.
 
-Start, abort and reset
-----------------------
+Start and reset
+---------------
 
 warp_busy rises in the cycle after warp_start and falls in the cycle after warp_done, so the pulse is cleared before the clock gate may close. A warp_start while warp_busy is high is ignored.
 
-warp_abort returns the engine to idle at the next edge. It stops the walk, empties the FIFO and the pipeline, and clears warp_busy, wrp_tvalid and rec_tvalid. A pixel or record word that was being offered is withdrawn, so the sequencer aborts only a tile whose output is dropped. A core reset does the same, and the ``wrp_`` and ``rec_`` valid flags clear at the first clock edge of the reset.
+Nothing stops a warp once it has started. Both tiles of a pair have been checked through their last beat before warp_start, and a core reset is the only way back to idle. It stops the walk, empties the FIFO and the pipeline, and clears warp_busy, wrp_tvalid and rec_tvalid. sync_rst_n falls one cycle ahead of rst_n, so the port flops clear at the same edge as the rest of the engine, and a pixel or record word that was being offered is withdrawn.
 
 Pipeline
 --------
@@ -328,7 +328,7 @@ Verification
 
 The model tests (``python3 -m pytest model/tests/test_warp.py``) check the coefficient table, the widths above against their worst cases, the exactness of the 42-bit walk at the extremes of every parameter, identity, whole-pixel shifts with clamped edges, a half-pixel shift and random affines against a floating-point Keys reference, parameters at the ends of their range, and the half-up variant with its saturation.
 
-The unit testbench (``make -f tests/unit/warp/Makefile``, built under ``build/unit_warp``) runs warp_engine in Verilator against vectors in ``tests/cases/warp`` made by ``python3 tests/unit/warp/make_vectors.py``. A behavioural model of the eight banks serves the reads with a latency of three cycles and overwrites the whole tile at the end of the cycle after warp_reads_done. Every pixel and record word is compared with the model, and the bench checks the stream rules, the record order, warp_reads_done, warp_done and warp_busy, that inputs changed after warp_start and a second warp_start have no effect, and the cycle count at full rate.
+The unit testbench (``make -f tests/unit/warp/Makefile``, built under ``build/unit_warp``) runs warp_engine in Verilator against vectors in ``tests/cases/warp`` made by ``python3 tests/unit/warp/make_vectors.py``. A behavioural model of the eight banks serves the reads with a latency of three cycles and overwrites the whole tile at the end of the cycle after warp_reads_done. Every pixel and record word is compared with the model, and the bench checks the stream rules, the record order, warp_reads_done, warp_done and warp_busy, that inputs changed after warp_start and a second warp_start have no effect, and the cycle count at full rate. The bench drives sync_rst_n and gives rst_n one cycle later, as the synchronizer does, and in the reset case it checks that every output is idle from the first cycle of the reset.
 
 .. list-table::
    :header-rows: 1
@@ -355,14 +355,11 @@ The unit testbench (``make -f tests/unit/warp/Makefile``, built under ``build/un
      - parameters at the ends of the 32-bit range
      - 100, 100 and 20, 20
    * - 7
-     - affine, warp_abort after 5,000 cycles
-     - 60, 60
-   * - 8
      - quarter-pixel shift over sharp edges (wrap at 256)
      - 100, 100
-   * - 9
-     - affine, rst_n after 3,000 cycles
+   * - 8
+     - affine, reset after 3,000 cycles
      - 80, 100
-   * - 10
+   * - 9
      - half-pixel shift over sharp edges
      - 95, 40

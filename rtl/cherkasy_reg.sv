@@ -53,21 +53,27 @@ module cherkasy_reg #(
 
   // RESETS
 
+  // The sync_ resets lead by one cycle and go only to flops that take the
+  // reset through D, so that both kinds of flop change at the same edge.
   logic core_rst_n;
+  logic core_sync_rst_n;
   logic register_rst_n;
+  logic register_sync_rst_n;
 
   reset_sync u_core_reset (
-      .clk        (clk),
-      .reset_in_n (rst_n),
-      .test_mode  (test_mode),
-      .reset_out_n(core_rst_n)
+      .clk         (clk),
+      .reset_in_n  (rst_n),
+      .test_mode   (test_mode),
+      .reset_out_n (core_rst_n),
+      .sync_reset_n(core_sync_rst_n)
   );
 
   reset_sync u_axi_reset (
-      .clk        (axi_clk),
-      .reset_in_n (axi_rst_n),
-      .test_mode  (test_mode),
-      .reset_out_n(register_rst_n)
+      .clk         (axi_clk),
+      .reset_in_n  (axi_rst_n),
+      .test_mode   (test_mode),
+      .reset_out_n (register_rst_n),
+      .sync_reset_n(register_sync_rst_n)
   );
 
   // CLOCK GATES
@@ -129,6 +135,7 @@ module cherkasy_reg #(
   reference_store u_reference_store (
       .clk               (clk),
       .rst_n             (core_rst_n),
+      .sync_rst_n        (core_sync_rst_n),
       .ref_tdata         (ref_tdata),
       .ref_tvalid        (ref_tvalid),
       .ref_tlast         (ref_tlast),
@@ -147,6 +154,7 @@ module cherkasy_reg #(
   test_store u_test_store (
       .clk             (clk),
       .rst_n           (core_rst_n),
+      .sync_rst_n      (core_sync_rst_n),
       .tst_tdata       (tst_tdata),
       .tst_tvalid      (tst_tvalid),
       .tst_tlast       (tst_tlast),
@@ -257,6 +265,7 @@ module cherkasy_reg #(
   fit_solver u_fit_solver (
       .clk              (fit_clk),
       .rst_n            (core_rst_n),
+      .sync_rst_n       (core_sync_rst_n),
       .block_valid      (block_valid),
       .block_u          (block_u),
       .block_v          (block_v),
@@ -287,12 +296,11 @@ module cherkasy_reg #(
   logic        warp_busy;
   logic        warp_reads_done;
 
-  // Both tiles of a pair are checked through their last beat before the
-  // warp starts, so nothing aborts a warp. The record is watched at the
-  // port, so warp_done is left open.
+  // The record is watched at the port, so warp_done is left open.
   warp_engine u_warp_engine (
       .clk            (warp_clk),
       .rst_n          (core_rst_n),
+      .sync_rst_n     (core_sync_rst_n),
       .warp_start     (warp_start),
       .param_a0       (param_a0),
       .param_a1       (param_a1),
@@ -303,7 +311,6 @@ module cherkasy_reg #(
       .inliers        (inliers),
       .fit_status     ({fit_aborted, fit_degenerate}),
       .sequence_number(sequence_number),
-      .warp_abort     (1'b0),
       .bank_data      (bank_data),
       .wrp_tready     (wrp_tready),
       .rec_tready     (rec_tready),
@@ -341,6 +348,7 @@ module cherkasy_reg #(
   tile_sequencer u_tile_sequencer (
       .clk                    (clk),
       .rst_n                  (core_rst_n),
+      .sync_rst_n             (core_sync_rst_n),
       .enable_setting         (enable_setting),
       .conf_threshold_setting (conf_threshold_setting),
       .cutoff_multiple_setting(cutoff_multiple_setting),
@@ -393,6 +401,7 @@ module cherkasy_reg #(
   register_file u_register_file (
       .axi_clk                (axi_clk),
       .axi_rst_n              (register_rst_n),
+      .sync_rst_n             (register_sync_rst_n),
       .s_axi_awaddr           (s_axi_awaddr),
       .s_axi_awvalid          (s_axi_awvalid),
       .s_axi_awready          (s_axi_awready),

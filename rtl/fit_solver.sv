@@ -2,6 +2,7 @@
 module fit_solver (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        sync_rst_n,
     input  logic        block_valid,
     input  logic [8:0]  block_u,
     input  logic [8:0]  block_v,
@@ -355,10 +356,10 @@ module fit_solver (
   );
 
   // RESULTS
-  // These hold for a whole tile and change only at fit_done. The synchronous
-  // reset lets the register clock domain sample them.
+  // These hold for a whole tile and change only at fit_done. They reach the
+  // register file through the sequencer, so they take the reset through D.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sync_rst_n) begin
       param_a0 <= 32'd0;
       param_a1 <= 32'd0;
       param_a2 <= 32'd0;

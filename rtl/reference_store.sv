@@ -2,6 +2,7 @@
 module reference_store (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         sync_rst_n,
 
     input  logic [63:0]  ref_tdata,
     input  logic         ref_tvalid,
@@ -28,7 +29,7 @@ module reference_store (
 
   // The port accepts every cycle from load_start to the tile's tlast.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sync_rst_n) begin
       ref_tready <= 1'b0;
     end else begin
       ref_tready <= load_start | (ref_tready & ~(ref_tvalid & ref_tlast));

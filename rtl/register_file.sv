@@ -2,6 +2,7 @@
 module register_file (
     input  logic        axi_clk,
     input  logic        axi_rst_n,
+    input  logic        sync_rst_n,
 
     input  logic [11:0] s_axi_awaddr,
     input  logic        s_axi_awvalid,
@@ -82,7 +83,7 @@ module register_file (
   assign strobe_high = s_axi_wstrb[1];
 
   always_ff @(posedge axi_clk) begin
-    if (!axi_rst_n) begin
+    if (!sync_rst_n) begin
       write_ready <= 1'b0;
       s_axi_bvalid <= 1'b0;
     end else begin
@@ -95,7 +96,7 @@ module register_file (
 
   // Read by the core, so reset through D.
   always_ff @(posedge axi_clk) begin
-    if (!axi_rst_n) begin
+    if (!sync_rst_n) begin
       enable_setting <= 1'b0;
       conf_threshold_setting <= 16'h0100;
       cutoff_multiple_setting <= 8'h40;
@@ -175,7 +176,7 @@ module register_file (
   // A read address is taken whenever no read data waits. The data is the
   // register's value before any write at the same edge.
   always_ff @(posedge axi_clk) begin
-    if (!axi_rst_n) begin
+    if (!sync_rst_n) begin
       s_axi_arready <= 1'b0;
       s_axi_rvalid <= 1'b0;
       s_axi_rdata <= '0;

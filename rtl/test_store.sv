@@ -2,6 +2,7 @@
 module test_store (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        sync_rst_n,
 
     input  logic [63:0] tst_tdata,
     input  logic        tst_tvalid,
@@ -168,7 +169,7 @@ module test_store (
   // A beat is written as two words on two cycles, so the port is ready at
   // most every other cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sync_rst_n) begin
       tst_tready <= 1'b0;
     end else begin
       tst_tready <= ~tst_tready & ready_next;

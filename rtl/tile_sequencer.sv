@@ -2,6 +2,7 @@
 module tile_sequencer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        sync_rst_n,
 
     input  logic        enable_setting,
     input  logic [15:0] conf_threshold_setting,
@@ -210,8 +211,9 @@ module tile_sequencer (
 
   // RECORD WATCH
 
-  // watch_valid takes its reset through D, so that a last word accepted on
-  // the edge that enters reset is still counted.
+  // watch_valid takes rst_n, not sync_rst_n, through D. rst_n falls only
+  // after the edge at which the core enters reset, so a last word accepted
+  // on that edge is still counted.
   logic        watch_valid;
   logic        watch_last;
   logic [31:0] watch_data;
@@ -244,7 +246,7 @@ module tile_sequencer (
 
   // LAST registers, read by the register file
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sync_rst_n) begin
       last_a0 <= '0;
       last_a1 <= '0;
       last_a2 <= '0;
@@ -268,7 +270,7 @@ module tile_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sync_rst_n) begin
       status_busy <= 1'b0;
     end else begin
       status_busy <= (phase != IDLE) | warp_busy;

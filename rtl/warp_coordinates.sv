@@ -3,7 +3,6 @@ module warp_coordinates (
     input  logic               clk,
     input  logic               rst_n,
     input  logic               start,
-    input  logic               abort,
     input  logic               advance,
     input  logic signed [31:0] a0,
     input  logic signed [31:0] a1,
@@ -48,8 +47,6 @@ module warp_coordinates (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= 3'd0;
-    end else if (abort) begin
       step <= 3'd0;
     end else if (start) begin
       step <= 3'd1;
@@ -136,8 +133,6 @@ module warp_coordinates (
       walking <= 1'b0;
       x <= 7'd0;
       y <= 7'd0;
-    end else if (abort) begin
-      walking <= 1'b0;
     end else if (step == 3'd5) begin
       walking <= 1'b1;
       x <= 7'd0;
@@ -182,8 +177,6 @@ module warp_coordinates (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_valid <= 1'b0;
-    end else if (abort) begin
       sample_valid <= 1'b0;
     end else if (advance) begin
       sample_valid <= walking;
@@ -245,7 +238,7 @@ module warp_coordinates (
       bank_read <= 1'b0;
       bank_address <= 72'd0;
     end else begin
-      bank_read <= issue && !abort;
+      bank_read <= issue;
       if (issue) begin
         for (int g = 0; g < 4; g++) begin
           bank_address[18*g +: 9] <= {row_address[g], word_address_even};

@@ -2,6 +2,7 @@
 module warp_engine (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         sync_rst_n,
     input  logic         warp_start,
     input  logic [31:0]  param_a0,
     input  logic [31:0]  param_a1,
@@ -12,7 +13,6 @@ module warp_engine (
     input  logic [6:0]   inliers,
     input  logic [1:0]   fit_status,
     input  logic [15:0]  sequence_number,
-    input  logic         warp_abort,
     input  logic [255:0] bank_data,
     input  logic         wrp_tready,
     input  logic         rec_tready,
@@ -77,8 +77,6 @@ module warp_engine (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved <= '0;
-    end else if (warp_abort) begin
-      reserved <= '0;
     end else begin
       reserved <= reserved + (FIFO_POINTER + 1)'(issue) - (FIFO_POINTER + 1)'(transfer);
     end
@@ -107,7 +105,6 @@ module warp_engine (
       .clk          (clk),
       .rst_n        (rst_n),
       .start        (start),
-      .abort        (warp_abort),
       .advance      (advance),
       .a0           (a0),
       .a1           (a1),
@@ -130,7 +127,6 @@ module warp_engine (
   ) u_gather (
       .clk            (clk),
       .rst_n          (rst_n),
-      .abort          (warp_abort),
       .read_valid     (bank_read),
       .column_select  (read_column),
       .row_select     (read_row),
@@ -151,7 +147,6 @@ module warp_engine (
   warp_filter u_filter (
       .clk            (clk),
       .rst_n          (rst_n),
-      .abort          (warp_abort),
       .pixel_valid    (pixel_valid),
       .pixel          (pixel),
       .minus_weight0_x(minus_weight0_x),
@@ -170,7 +165,7 @@ module warp_engine (
   ) u_output (
       .clk         (clk),
       .rst_n       (rst_n),
-      .abort       (warp_abort),
+      .sync_rst_n  (sync_rst_n),
       .result_valid(result_valid),
       .result      (result),
       .result_last (result_last),
@@ -207,9 +202,6 @@ module warp_engine (
     if (!rst_n) begin
       record_active <= 1'b0;
       record_word <= 3'd0;
-    end else if (warp_abort) begin
-      record_active <= 1'b0;
-      record_word <= 3'd0;
     end else if (transfer && wrp_tlast) begin
       record_active <= 1'b1;
       record_word <= 3'd0;
@@ -222,7 +214,7 @@ module warp_engine (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || warp_abort) begin
+    if (!sync_rst_n) begin
       rec_tvalid <= 1'b0;
       rec_tdata <= 32'd0;
       rec_tlast <= 1'b0;
@@ -241,10 +233,6 @@ module warp_engine (
   // still takes the edge that clears the pulse.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      warp_busy <= 1'b0;
-      warp_reads_done <= 1'b0;
-      warp_done <= 1'b0;
-    end else if (warp_abort) begin
       warp_busy <= 1'b0;
       warp_reads_done <= 1'b0;
       warp_done <= 1'b0;

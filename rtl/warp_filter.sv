@@ -2,7 +2,6 @@
 module warp_filter (
     input  logic             clk,
     input  logic             rst_n,
-    input  logic             abort,
     input  logic             pixel_valid,
     input  logic [15:0][7:0] pixel,              // row k, column j at 4 k + j
     input  logic [8:0]       minus_weight0_x,
@@ -25,8 +24,6 @@ module warp_filter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= '0;
-    end else if (abort) begin
       stage_valid <= '0;
     end else begin
       stage_valid <= {stage_valid[STAGES-2:0], pixel_valid};

@@ -4,7 +4,6 @@ module warp_gather #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
-    input  logic             abort,
     input  logic             read_valid,
     input  logic [3:0][2:0]  column_select,
     input  logic [3:0][1:0]  row_select,
@@ -37,8 +36,6 @@ module warp_gather #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      delay_valid <= '0;
-    end else if (abort) begin
       delay_valid <= '0;
     end else begin
       delay_valid <= {delay_valid[DELAY-2:0], read_valid};
@@ -99,8 +96,6 @@ module warp_gather #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pixel_valid <= 1'b0;
-    end else if (abort) begin
       pixel_valid <= 1'b0;
     end else begin
       pixel_valid <= delay_valid[DELAY-1];

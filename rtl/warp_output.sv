@@ -4,7 +4,7 @@ module warp_output #(
 ) (
     input  logic       clk,
     input  logic       rst_n,
-    input  logic       abort,
+    input  logic       sync_rst_n,
     input  logic       result_valid,
     input  logic [7:0] result,
     input  logic       result_last,
@@ -42,10 +42,6 @@ module warp_output #(
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-    end else if (abort) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
     end else begin
       if (result_valid) begin
         write_pointer <= write_pointer + 1'b1;
@@ -62,7 +58,7 @@ module warp_output #(
   // PORT REGISTER
 
   always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
+    if (!sync_rst_n) begin
       wrp_tvalid <= 1'b0;
       wrp_tdata <= 8'd0;
       wrp_tlast <= 1'b0;

@@ -2,11 +2,19 @@
 BUILD := build/unit_core
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_MODEL := $(SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-BENCHES := register_file_tb stores_tb
+CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CELL_MODEL := $(CELLS)/sg13g2_udp.v $(CELLS)/sg13g2_stdcell.v
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCHES := register_file_tb stores_tb reset_tb
 TIME_LIMIT := 120
+
+ifeq ($(strip $(DESIGN_FILES)),)
+$(error design.json lists no files, or was not read)
+endif
 
 register_file_tb_RTL := rtl/register_file.sv
 stores_tb_RTL := rtl/reference_store.sv rtl/test_store.sv rtl/tile_sequencer.sv rtl/sram_512x32.sv $(SRAM_MODEL)
+reset_tb_RTL := $(DESIGN_FILES) $(SRAM_MODEL) $(CELL_MODEL)
 
 .PHONY: all $(addprefix run-,$(BENCHES))
 

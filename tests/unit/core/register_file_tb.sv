@@ -32,7 +32,8 @@ module register_file_tb;
 
   // DEVICE
 
-  logic        axi_rst_n;
+  logic        axi_sync_rst_n;
+  logic        axi_rst_n = 1'b0;
   logic [11:0] awaddr;
   logic        awvalid;
   logic        awready;
@@ -70,6 +71,7 @@ module register_file_tb;
   register_file dut (
       .axi_clk                (axi_clk),
       .axi_rst_n              (axi_rst_n),
+      .sync_rst_n             (axi_sync_rst_n),
       .s_axi_awaddr           (awaddr),
       .s_axi_awvalid          (awvalid),
       .s_axi_awready          (awready),
@@ -103,6 +105,13 @@ module register_file_tb;
       .conf_threshold_setting (conf_threshold_setting),
       .cutoff_multiple_setting(cutoff_multiple_setting)
   );
+
+  // axi_rst_n follows axi_sync_rst_n by one cycle, as the synchronizer's
+  // last stage does, so both kinds of flop enter and leave reset at the same
+  // edge. The bench changes axi_sync_rst_n on a falling edge of axi_clk.
+  always @(posedge axi_clk) begin
+    axi_rst_n <= axi_sync_rst_n;
+  end
 
   // CHECKS
 
@@ -243,7 +252,7 @@ module register_file_tb;
   logic [31:0] pattern [8];
 
   initial begin
-    axi_rst_n = 1'b0;
+    axi_sync_rst_n = 1'b0;
     awaddr = '0;
     awvalid = 1'b0;
     wdata = '0;
@@ -270,7 +279,7 @@ module register_file_tb;
     repeat (4) @(negedge axi_clk);
     expect_equal("arready in reset", arready, 0);
     expect_equal("awready in reset", awready, 0);
-    axi_rst_n = 1'b1;
+    axi_sync_rst_n = 1'b1;
 
     // Reset values and unmapped addresses
     check_defaults("reset");
@@ -491,7 +500,7 @@ module register_file_tb;
     axi_write(CONF_THRESHOLD, 32'h7777, 4'hF);
     axi_write(CUTOFF_MULTIPLE, 32'h77, 4'hF);
     @(negedge axi_clk);
-    axi_rst_n = 1'b0;
+    axi_sync_rst_n = 1'b0;
     awaddr = CONTROL;
     wdata = 32'h1;
     wstrb = 4'hF;
@@ -499,6 +508,10 @@ module register_file_tb;
     wvalid = 1'b1;
     araddr = ID;
     arvalid = 1'b1;
+    @(negedge axi_clk);
+    expect_equal("awready in the first cycle of reset", awready, 0);
+    expect_equal("arready in the first cycle of reset", arready, 0);
+    expect_equal("rvalid in the first cycle of reset", rvalid, 0);
     core_event(1'b0, 2'b11, 1'b1);
     core_event(1'b1, 2'b11, 1'b0);
     repeat (2) begin
@@ -511,15 +524,15 @@ module register_file_tb;
     awvalid = 1'b0;
     wvalid = 1'b0;
     arvalid = 1'b0;
-    axi_rst_n = 1'b1;
+    axi_sync_rst_n = 1'b1;
     check_defaults("after register reset");
     read_expect(LAST_A0, pattern[0], "core values through a register reset");
 
     // First access right after the reset ends
     @(negedge axi_clk);
-    axi_rst_n = 1'b0;
+    axi_sync_rst_n = 1'b0;
     repeat (4) @(negedge axi_clk);
-    axi_rst_n = 1'b1;
+    axi_sync_rst_n = 1'b1;
     awaddr = CONTROL;
     wdata = 32'h1;
     wstrb = 4'hF;

@@ -3,11 +3,19 @@
 module stores_tb;
 
   logic clk;
-  logic rst_n;
+  logic sync_rst_n;
+  logic rst_n = 1'b0;
 
   initial begin
     clk = 1'b0;
     forever #4 clk = ~clk;
+  end
+
+  // rst_n follows sync_rst_n by one cycle, as the synchronizer's last stage
+  // does, so both kinds of flop enter and leave reset at the same edge. The
+  // models below see rst_n.
+  always @(posedge clk) begin
+    rst_n <= sync_rst_n;
   end
 
   // DEVICE
@@ -80,6 +88,7 @@ module stores_tb;
   reference_store u_reference_store (
       .clk               (clk),
       .rst_n             (rst_n),
+      .sync_rst_n        (sync_rst_n),
       .ref_tdata         (ref_tdata),
       .ref_tvalid        (ref_tvalid),
       .ref_tlast         (ref_tlast),
@@ -98,6 +107,7 @@ module stores_tb;
   test_store u_test_store (
       .clk             (clk),
       .rst_n           (rst_n),
+      .sync_rst_n      (sync_rst_n),
       .tst_tdata       (tst_tdata),
       .tst_tvalid      (tst_tvalid),
       .tst_tlast       (tst_tlast),
@@ -118,6 +128,7 @@ module stores_tb;
   tile_sequencer u_tile_sequencer (
       .clk                    (clk),
       .rst_n                  (rst_n),
+      .sync_rst_n             (sync_rst_n),
       .enable_setting         (1'b1),
       .conf_threshold_setting (16'h0123),
       .cutoff_multiple_setting(8'h45),
@@ -647,17 +658,14 @@ module stores_tb;
 
   // RUN
 
-  // Reset the core just after a rising edge, hold it for four cycles, and
+  // Reset the core from the next rising edge, hold it for four cycles, and
   // restart both sources at beat 0 of the given tile.
   task automatic core_reset(input int next_tile);
-    @(posedge clk);
-    #1;
-    rst_n = 1'b0;
+    sync_rst_n = 1'b0;
     sources_stopped = 1'b1;
     ref_tvalid = 1'b0;
     tst_tvalid = 1'b0;
-    @(posedge clk);
-    repeat (3) begin
+    repeat (4) begin
       @(posedge clk);
       #1;
       expect_equal("ref_tready in mid-traffic reset", ref_tready, 0);
@@ -677,11 +685,11 @@ module stores_tb;
     pairs_started = 0;
     fit_queue.delete();
     sources_stopped = 1'b0;
-    rst_n = 1'b1;
+    sync_rst_n = 1'b1;
   endtask
 
   initial begin
-    rst_n = 1'b0;
+    sync_rst_n = 1'b0;
     ref_tile = 0;
     ref_beat = 0;
     tst_tile = 0;
@@ -716,10 +724,10 @@ module stores_tb;
     expect_equal("tst_tready in reset", tst_tready, 0);
     expect_equal("status in reset", status_busy, 0);
     expect_equal("no events at the end of reset", record_event || drop_event, 0);
-    rst_n = 1'b1;
+    sync_rst_n = 1'b1;
     first_reset_done = 1'b1;
 
-    // Core reset on the edge after the last word of tile 8's record
+    // Core reset from the edge that takes the last word of tile 8's record
     wait (warp_state == W_SEND && warp_tile == 8 && rec_tvalid && rec_tready && rec_tlast);
     core_reset(9);
 

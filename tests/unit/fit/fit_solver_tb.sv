@@ -12,6 +12,7 @@ module fit_solver_tb;
   logic [63:0] vectors[1 + MAX_CASES * CASE_WORDS];
 
   logic        clk = 1'b0;
+  logic        sync_rst_n = 1'b0;
   logic        rst_n = 1'b0;
   logic        block_valid = 1'b0;
   logic [8:0]  block_u = '0;
@@ -37,9 +38,15 @@ module fit_solver_tb;
 
   always #4 clk = ~clk;
 
+  // rst_n follows sync_rst_n by one cycle, as the synchronizer's last stage does.
+  always @(posedge clk) begin
+    rst_n <= sync_rst_n;
+  end
+
   fit_solver dut (
       .clk              (clk),
       .rst_n            (rst_n),
+      .sync_rst_n       (sync_rst_n),
       .block_valid      (block_valid),
       .block_u          (block_u),
       .block_v          (block_v),
@@ -305,8 +312,8 @@ module fit_solver_tb;
     case_count = int'(vectors[0]);
 
     idle(4);
-    rst_n = 1'b1;
-    idle(2);
+    sync_rst_n = 1'b1;
+    idle(3);
 
     for (int index = 0; index < case_count; index++) begin
       if ($isunknown(vectors[1+index*CASE_WORDS+71])) begin

@@ -16,8 +16,7 @@ INT32_MAX = (1 << 31) - 1
 
 # Interruptions of a case, in the header's word 12.
 NONE = 0
-ABORT = 1
-RESET = 2
+RESET = 1
 
 
 def triangle(value, period):
@@ -57,9 +56,6 @@ def cases():
         dict(name="extremes two", params=(INT32_MIN, 1 << 24, INT32_MIN,
                                           1 << 20, INT32_MAX, -(1 << 23)),
              tile=1, ready=(20, 20)),
-        # rotation of -4 degrees and scale 0.97, shift (-2.2, 3.1)
-        dict(name="abort", params=(-144179, -542959, 1135210, 203162, -1135210, -542959), tile=1,
-             ready=(60, 60), interrupt=(ABORT, 5000)),
         dict(name="edges with overshoot", params=(1 << 14, 0, 0, -(3 << 14), 0, 0),
              tile=2, ready=(100, 100)),
         # rotation of 1 degree, shift (0.5, 0.5)

@@ -9,15 +9,21 @@ module warp_tb;
   localparam int CASE_CYCLE_LIMIT = 200000;
   localparam int RUN_CYCLE_LIMIT = 1000000;
   localparam int FULL_RATE_LIMIT = 16420;
-  localparam int ABORT = 1;
-  localparam int RESET = 2;
+  localparam int RESET = 1;
 
   // CLOCK AND DUT
 
   logic clk = 1'b0;
+  logic sync_rst_n = 1'b0;
   logic rst_n = 1'b0;
 
   always #4 clk = ~clk;
+
+  // rst_n follows sync_rst_n by one cycle, as the synchronizer's last stage
+  // does, so both kinds of flop enter and leave reset at the same edge.
+  always @(posedge clk) begin
+    rst_n <= sync_rst_n;
+  end
 
   logic         warp_start = 1'b0;
   logic [31:0]  param_a0 = '0;
@@ -29,7 +35,6 @@ module warp_tb;
   logic [6:0]   inliers = '0;
   logic [1:0]   fit_status = '0;
   logic [15:0]  sequence_number = '0;
-  logic         warp_abort = 1'b0;
   logic [255:0] bank_data = '0;
   logic         wrp_tready = 1'b0;
   logic         rec_tready = 1'b0;
@@ -48,6 +53,7 @@ module warp_tb;
   warp_engine dut (
       .clk            (clk),
       .rst_n          (rst_n),
+      .sync_rst_n     (sync_rst_n),
       .warp_start     (warp_start),
       .param_a0       (param_a0),
       .param_a1       (param_a1),
@@ -58,7 +64,6 @@ module warp_tb;
       .inliers        (inliers),
       .fit_status     (fit_status),
       .sequence_number(sequence_number),
-      .warp_abort     (warp_abort),
       .bank_data      (bank_data),
       .wrp_tready     (wrp_tready),
       .rec_tready     (rec_tready),
@@ -364,27 +369,16 @@ module warp_tb;
       @(negedge clk);
     end
 
-    if (kind == ABORT) begin
-      warp_abort = 1'b1;
-      @(negedge clk);
-      warp_abort = 1'b0;
-      interrupted = 1'b1;
-      expect_idle_outputs("after warp_abort");
-      repeat (40) begin
-        @(negedge clk);
-        expect_idle_outputs("after warp_abort");
-      end
-      $display("warp_tb: case %0d aborted after %0d cycles, %0d pixels checked", number,
-               interrupt_cycle, pixel_count);
-    end else if (kind == RESET) begin
-      rst_n = 1'b0;
+    if (kind == RESET) begin
+      sync_rst_n = 1'b0;
       interrupted = 1'b1;
       @(negedge clk);
+      expect_idle_outputs("in the first cycle of reset");
       repeat (4) begin
         @(negedge clk);
         expect_idle_outputs("in reset");
       end
-      rst_n = 1'b1;
+      sync_rst_n = 1'b1;
       repeat (40) begin
         @(negedge clk);
         expect_idle_outputs("after reset");
@@ -436,7 +430,7 @@ module warp_tb;
 
     repeat (4) @(negedge clk);
     expect_idle_outputs("in reset");
-    rst_n = 1'b1;
+    sync_rst_n = 1'b1;
     repeat (4) @(negedge clk);
 
     for (int number = 0; number < cases; number++) begin
