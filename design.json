@@ -58,15 +58,26 @@
   "bench": {
     "top": "cherkasy_reg_tb",
     "files": [
+      "tb/cherkasy_tb_pkg.sv",
       "tb/cherkasy_reg_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases/bench"
     ],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=registers",
+      "+test=dr1",
+      "+test=framing",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=both_resets",
+      "+test=crossing"
     ]
   },
   "spec": "doc/interface.rst",
