@@ -322,7 +322,7 @@ The register file sits on axi_clk. Addresses are byte addresses, and bits 1:0 of
      - 0x00000000
      - Bits 15:0: the clk cycles of the last sent tile's fit, from the 64th block result to the sixth pass's parameters. Bits 31:16 read 0.
 
-STATUS and the LAST registers belong to the core and read as their reset values, 0, while the core is in reset. FIT_DEGENERATE and FIT_ABORTED are set from record word 7 when a record is sent, together with the increment of TILE_COUNT. The framing flags and DROP_COUNT change when a pair is dropped.
+STATUS and the LAST registers belong to the core. They read 0 while the core is in reset, and they keep their values through a register reset. FIT_DEGENERATE and FIT_ABORTED are set from record word 7 when a record is sent, together with the increment of TILE_COUNT. The framing flags and DROP_COUNT change when a pair is dropped.
 
 AXI4-Lite
 ~~~~~~~~~
@@ -355,7 +355,7 @@ Each reset is synchronized to its own clock, so that it is asserted and released
      - The tile in progress is dropped without a drop count. ref_tready and tst_tready are low, wrp_tvalid and rec_tvalid are low, the sequence number returns to 0, and both streams' beat counters restart. STATUS and the LAST registers read 0. The register file keeps its contents and answers reads.
    * - axi_rst_n
      - 4 axi_clk cycles (64 ns)
-     - The AXI ports are not ready and drive no valid response, and every register returns to its reset value, so ENABLE becomes 0. The core finishes the pair in progress on the configuration that it latched, sends its record, and starts no new pair. Records and drops during the reset are not counted.
+     - The AXI ports are not ready and drive no valid response, and every register of the register file returns to its reset value, so ENABLE becomes 0. s_axi_awready, s_axi_wready and s_axi_arready are registered, so an access offered in the first cycle after the reset ends is accepted one axi_clk cycle later. The core finishes the pair in progress on the configuration that it latched, sends its record, and starts no new pair. Records and drops during the reset are not counted.
 
 A core reset clears the block's stream state but not the sources'. After rst_n the reference and the test source must both restart at beat 0 of the same tile pair. If one source restarts in mid-tile, the framing rules drop the first pair, but the pairing after it is correct only when both sources lost the same number of tiles.
 

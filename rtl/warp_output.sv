@@ -53,7 +53,9 @@ module warp_output #(
     end
   end
 
-  overflow : assert property (@(posedge clk) disable iff (!rst_n) !(result_valid && !pop && count == (POINTER + 1)'(DEPTH)));
+  // The reset is unknown until its synchronizer has filled, so the check waits
+  // for a known, released reset.
+  overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(result_valid && !pop && count == (POINTER + 1)'(DEPTH)));
 
   // PORT REGISTER
 
