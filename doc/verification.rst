@@ -1,0 +1,55 @@
+Verification plan
+=================
+
+The block is verified against the Python reference model in model/, which follows the specification bit for bit. The model's unit parts (match.py, fit.py, warp.py) follow the units' sections, and block.py adds the streams' framing, the pairing of tiles, the sequence numbers, the resets and the registers. model/cases.py writes the bench's vectors into tests/cases/bench/ from fixed seeds, and a test checks that it regenerates them byte for byte.
+
+Top-level bench
+---------------
+
+The bench in tb/ drives both input streams, both output handshakes and the AXI4-Lite port, and checks every warped pixel and record word against the vectors, the register values against the interface specification, and the stream and AXI rules. It also checks that the ready and valid outputs are low in reset, never unknown after it, and change only at clock edges. Every run starts from both resets at their minimum lengths, has a watchdog and prints ``FIGURE fit_cycles`` with its worst fit latency, read from LAST_FIT_CYCLES.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - test=workload
+     - Four pairs with streams never stalling and outputs always ready. Prints ``FIGURE tile_cycles``, the steady-state period between the last record words of consecutive pairs, and gives the activity for power.
+   * - test=stalls, seeds 1 and 2
+     - Random gaps and backpressure on all four streams, with register polling during tiles.
+   * - test=registers
+     - The register map, byte strobes, read-only and unmapped writes, a read and a write of one register in the same cycle, held responses, a configuration written during a pair (applies to the next), ENABLE cleared during a pair, write-1-to-clear flags.
+   * - test=dr1
+     - Identical tiles (every confident block an inlier) and a featureless tile (zero motion, inlier count 0, both fit flags), with records taken at both clock phases (DR-1, DR-4).
+   * - test=framing
+     - Early and late tlast on each stream and a one-beat pair: each bad pair is dropped and counted, and the later pairs are correct (R2-1).
+   * - test=core_reset
+     - rst_n alone during the reference load, the matching and the warp, with register accesses during the reset, then both sources restarting at the same pair (R2-1, DR-6).
+   * - test=axi_reset
+     - axi_rst_n alone at idle and in mid-traffic: the pair finishes on its latched configuration and no new pair starts until ENABLE is written; accesses in the first cycle after the reset (R2-3).
+   * - test=both_resets
+     - Both resets at their minimum lengths in three orders and phases.
+   * - test=crossing
+     - Drops at both clk phases of axi_clk, a clear swept over the edge that sets a flag (the set wins), and each reset swept cycle by cycle around a drop (DR-4, DR-6).
+
+The bench runs in Verilator as sign-off runs it, and in the four-state simulator. Sign-off also runs it from random two-state starts on the netlists.
+
+Unit benches
+------------
+
+Each unit has a bench in tests/unit/ that compares it with the model on its own vectors, run with ``make -f tests/unit/UNIT/Makefile``.
+
+- match: five cases at 17 and at 4 columns, with strip buffers that arrive late and are overwritten after release, and aborts swept over a pass (DR-2).
+- fit: 38 directed and 320 random fits, with aborts. Fails if a fit takes more than 900 cycles (DR-5).
+- warp: identity, shifts, rotation, random affine, extreme parameters, reset and random backpressure on both outputs.
+- core: every register, the stores' framing and drops, and the reset entry of the whole block (ports low in the first cycle of reset, a transfer in the first cycle after it).
+
+Model tests
+-----------
+
+``python3 -m pytest model`` runs the model's own tests, among them the matching at every column count from 4 to 17 on minima at pass boundaries (DR-2), the fit's DR-1 and blank-block rules (R2-2) and the warp's coefficient table and variants.
+
+Sign-off and own scripts
+------------------------
+
+Sign-off runs the bench on the RTL and on the netlists, coverage and mutants, equivalence, crossings, timing, layout and decks. The project's own scripts cover a scan shift through every chain, a four-state reset simulation in which no control output is unknown after reset, the DR-8 slack floor, the DR-9 leaf fanouts and the clock figures that sign-off does not give.
