@@ -84,24 +84,34 @@ module cherkasy_reg #(
   logic match_clk;
   logic fit_clk;
   logic warp_clk;
+  logic match_gate_open;
+  logic fit_gate_open;
+  logic warp_gate_open;
+
+  // The gates stay open while the early reset is low, so that every gated
+  // flop that takes the reset through D sees the same edge as the rest of the
+  // domain, even while the sequencer's enables are still unknown at power-up.
+  assign match_gate_open = match_clock_enable | ~core_sync_rst_n;
+  assign fit_gate_open = fit_clock_enable | ~core_sync_rst_n;
+  assign warp_gate_open = warp_clock_enable | ~core_sync_rst_n;
 
   clock_gate u_match_clock_gate (
       .clk        (clk),
-      .enable     (match_clock_enable),
+      .enable     (match_gate_open),
       .test_enable(scan_en),
       .gated_clk  (match_clk)
   );
 
   clock_gate u_fit_clock_gate (
       .clk        (clk),
-      .enable     (fit_clock_enable),
+      .enable     (fit_gate_open),
       .test_enable(scan_en),
       .gated_clk  (fit_clk)
   );
 
   clock_gate u_warp_clock_gate (
       .clk        (clk),
-      .enable     (warp_clock_enable),
+      .enable     (warp_gate_open),
       .test_enable(scan_en),
       .gated_clk  (warp_clk)
   );
