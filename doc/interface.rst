@@ -152,7 +152,7 @@ Ports
      -
      - Test mode, which hands both resets to the tester
 
-Every input is sampled on the rising edge of its clock and every output changes only after a rising edge. In functional operation test_mode and scan_en are held at 0. scan_out is 0 in the RTL, and the scan chains are inserted in the layout.
+Every input is sampled on the rising edge of its clock and every output changes only after a rising edge. In functional operation test_mode and scan_en are held at 0. scan_out is 0 in the RTL. The scan chains are inserted in the layout, where scan_out shows the last flop of its chain in every mode, so it is defined only in scan shift.
 
 Streams
 -------
