@@ -11,3 +11,30 @@ PNR_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
 export PNR_SETUP := tools/pnr_setup.tcl
 pnr_command = laypnr -threads $(THREADS) -no_splash --no-guess -exit $(1)
 pnr_report_command = env PNR_CHECKS='clocked timed' $(call pnr_command,$(1))
+
+# The stages behind placement. PNR_CHECKS names the checks that end each run;
+# setup and hold are left to flow/report.tcl, which reads signoff/pending.
+# --allow names the messages that are expected there:
+# - CTS-9354: the ECO leaves and the axi_clk delay cells are under dont_touch
+#   and get no tree of their own.
+# - CTS-9357: the latency set on the SRAM clock pins is built and removed.
+# - DRT-9890: no step holds the LEF's density, current density and preferred
+#   enclosure rules; fill, sign-off's decks and its drop analysis cover them.
+# - STA-9764: input ports that drive nothing are listed as unconstrained
+#   endpoints once the clocks are propagated; flow/report.tcl sets them apart
+#   and fails on any other.
+# CTS_ARGS: -latency_as_skew builds the latency set on a clock pin as skew.
+pnr_stage_command = env PNR_CHECKS='$(2)' laypnr -threads $(THREADS) -no_splash --no-guess --allow $(3) -exit $(1)
+cts_command = env CTS_ARGS=-latency_as_skew $(call pnr_stage_command,flow/cts.tcl,placement clocked limits,CTS-9354$(comma)CTS-9357)
+route_command = $(call pnr_stage_command,flow/route.tcl,placement clocked routed antennas limits,DRT-9890)
+fill_command = $(call pnr_stage_command,flow/fill.tcl,placement clocked routed antennas limits,DRT-9890)
+tree_report_command = $(call pnr_stage_command,flow/report.tcl,clocked,STA-9764$(comma)DRT-9890)
+
+# GDS AND PICTURES
+# KLayout streams the GDS; OpenROAD draws the pictures without a display.
+KLAYOUT_VERSION := $(shell $(PYTHON_EXE) -c 'import klayout.db; print(klayout.__version__)' 2>/dev/null)
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null | head -1)
+gds_command = $(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --tech $(PLATFORM)/sg13g2.lyt \
+  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(SRAM_DIR)/lef/$(SRAM).lef \
+  --cells $(PLATFORM)/gds/sg13g2_stdcell.gds --cells $(SRAM_DIR)/gds/$(SRAM).gds --top $(DESIGN) --out $(BUILD)/final.gds
+picture_command = env QT_QPA_PLATFORM=offscreen DEF=$(1) PNG=$(2) openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl
