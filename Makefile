@@ -3,6 +3,11 @@ BUILD := build/$(DESIGN)
 THREADS := 8
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PYTHON := python3
+PYTHON_EXE ?= python3
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_1P_512x32_c2_bm_bist
+comma := ,
 
 export BUILD_DIR := $(BUILD)
 export THREADS
@@ -11,11 +16,11 @@ include tools/flow.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all flow synth floorplan place check test FORCE
+.PHONY: all flow synth floorplan place cts route gds pictures check test FORCE
 
 all: flow
 
-flow: place check
+flow: place check cts route gds pictures
 
 # A stage runs again when the content of its inputs or its command changes.
 # Each hash file is rewritten only then, so dates of a fresh checkout do not
@@ -79,6 +84,67 @@ $(BUILD)/place_%.hash: $(BUILD)/place.odb FORCE
 
 $(BUILD)/place_%.summary.txt: $(BUILD)/place_%.hash
 	$(call run,place_$*_report,env STAGE=place MODE=$* $(call pnr_report_command,flow/report.tcl))
+
+# CLOCK TREE AND ITS TIMING
+cts: $(BUILD)/cts.odb $(BUILD)/cts_func.summary.txt $(BUILD)/cts_shift.summary.txt
+
+$(BUILD)/cts.hash: $(BUILD)/place.odb FORCE
+	$(call stamp,$< flow/cts.tcl $(FLOW_COMMON),$(cts_command) $(PNR_VERSION))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.hash
+	$(call run,cts,$(cts_command))
+
+$(BUILD)/cts_%.hash: $(BUILD)/cts.odb FORCE
+	$(call stamp,$< flow/report.tcl $(FLOW_COMMON),$(tree_report_command) $(PNR_VERSION))
+
+$(BUILD)/cts_%.summary.txt: $(BUILD)/cts_%.hash
+	$(call run,cts_$*_report,env STAGE=cts MODE=$* $(tree_report_command))
+
+# ROUTING, FILL AND THE FINAL DATABASE
+# The final reports fail on a router violation or a negative slack that
+# signoff/pending does not list, and on an unrouted net.
+route: $(BUILD)/final.odb $(BUILD)/final_func.summary.txt $(BUILD)/final_shift.summary.txt
+
+$(BUILD)/route.hash: $(BUILD)/cts.odb FORCE
+	$(call stamp,$< flow/route.tcl $(FLOW_COMMON),$(route_command) $(PNR_VERSION))
+
+$(BUILD)/route.odb: $(BUILD)/route.hash
+	$(call run,route,$(route_command))
+
+$(BUILD)/final.hash: $(BUILD)/route.odb FORCE
+	$(call stamp,$< flow/fill.tcl $(FLOW_COMMON),$(fill_command) $(PNR_VERSION))
+
+$(BUILD)/final.odb: $(BUILD)/final.hash
+	$(call run,fill,$(fill_command))
+
+$(BUILD)/final_%.hash: $(BUILD)/final.odb FORCE
+	$(call stamp,$< flow/report.tcl $(wildcard signoff/pending) $(FLOW_COMMON),$(tree_report_command) $(PNR_VERSION))
+
+$(BUILD)/final_%.summary.txt: $(BUILD)/final_%.hash
+	$(call run,final_$*_report,env STAGE=final MODE=$* $(tree_report_command))
+
+# GDS AND PICTURES
+gds: $(BUILD)/final.gds
+
+$(BUILD)/gds.hash: $(BUILD)/final.odb FORCE
+	$(call stamp,$(BUILD)/final.def flow/gds.py,$(gds_command) $(KLAYOUT_VERSION))
+
+$(BUILD)/final.gds: $(BUILD)/gds.hash
+	$(call run,gds,$(gds_command))
+
+pictures: $(BUILD)/layout.png $(BUILD)/placement.png
+
+$(BUILD)/layout.hash: $(BUILD)/final.odb FORCE
+	$(call stamp,$(BUILD)/final.def flow/picture.tcl,$(call picture_command,$(BUILD)/final.def,$(BUILD)/layout.png) $(OPENROAD_VERSION))
+
+$(BUILD)/layout.png: $(BUILD)/layout.hash
+	$(call run,layout_picture,$(call picture_command,$(BUILD)/final.def,$@))
+
+$(BUILD)/placement.hash: $(BUILD)/place.odb FORCE
+	$(call stamp,$(BUILD)/place.def flow/picture.tcl,$(call picture_command,$(BUILD)/place.def,$(BUILD)/placement.png) $(OPENROAD_VERSION))
+
+$(BUILD)/placement.png: $(BUILD)/placement.hash
+	$(call run,placement_picture,$(call picture_command,$(BUILD)/place.def,$@))
 
 # CHECKS
 check: $(BUILD)/floorplan_check.txt

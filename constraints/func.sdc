@@ -28,9 +28,11 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # RESETS
 # The raw resets arrive at the clock edge of their own domain. The bounds
-# below replace the setup check on them.
-set_input_delay {*}$core 0.0 [get_ports rst_n]
-set_input_delay {*}$registers 0.0 [get_ports axi_rst_n]
+# below replace the setup check on them and ignore clock latency, so the
+# resets are given on the clocks themselves. Against the tree's mean arrival
+# they would count that latency once more at the port.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock axi_clk 0.0 [get_ports axi_rst_n]
 # rst_n is asynchronous to the block and is sampled only by the first stage of
 # its synchronizer. The bound keeps that wire within half a clk period.
 set_max_delay -ignore_clock_latency 4.0 -from [get_ports rst_n]

@@ -157,7 +157,7 @@ Both modes have 240 ps of setup and 50 ps of hold uncertainty and 5% early and l
 - ``func`` holds test_mode and scan_en at 0. rst_n and axi_rst_n are asynchronous and bounded to 4.0 ns to the first stage of their synchronizers, with hold cut on them. The scan ports keep 40% of the period.
 - ``shift`` holds test_mode at 1 and both resets inactive, and leaves scan_en free with 16 ns of its 40 ns period, so the scan enable tree and both inputs of every scan flop are timed.
 
-The clock tree is not built yet. clk enters at the north gap and axi_clk at the west edge, as the plan's trees need.
+clk enters at the north gap and axi_clk at the west edge. The trees are described under Clock tree below.
 
 Scan
 ----
@@ -235,6 +235,97 @@ The units land as planned, but for the peak search, which sits mostly in the ban
 
 Stage times on 8 threads: synthesis 5 s, floorplan 1 s, scan swap under 1 s, power grid 1 s, placement and stitching 14 s, the two timing reports 3 s and the floorplan check 15 s, so the flow takes about 40 s from RTL to the checked placement.
 
+Clock tree
+----------
+
+flow/cts.tcl builds the trees on the placed design, in this order:
+
+- The leaves that the second ECO needs are built first, by the flow. Every sink of axi_clk (the register file and its reset synchronizer), every core register that crosses to or from the register file (the sequencer's parameter, status and event registers and its configuration copies, found by tracing the register file's fan-in and fan-out), and the fit's pass-end logic (pass, step, running, first_pass, fit_busy, fit_done, inliers and the weight count) are cut into groups of at most 7 sinks and at most 120 um of half perimeter. Each group gets an sg13g2_buf_4 leaf named eco_leaf_N, which is kept as it is by the later steps. The list goes to eco_leaves.txt in the build folder (leaf, group, sinks, place), for the check of DR-9 on the base layout.
+- The SRAM clock pins get a latency of -0.5 ns, which the tree builder builds as an early branch and then removes from the constraints.
+- Both trees are then built with leaves of at most 8 sinks, the library's fanout limit. The tree passes the three unit clock gates and balances the gated branches against the rest.
+- axi_clk's own tree is short, so buffers are added at its root until it reaches the register file at clk's insertion at the crossing registers. The gap is measured on a trial global route, because placement estimates read clk's long trunks about 0.16 ns slower than extraction does, and the buffers (sg13g2_buf_4, the tree's family) are added one at a time on placement estimates until less than half a stage is left.
+- The constraints are read again with the tree built, so that the port budgets count from the tree's mean arrival, and setup and then hold are repaired at both corners with 0.1 ns of hold margin, followed by detailed placement.
+
+The raw resets are the one change to the constraints. Their input delay is now given on the clock itself instead of the tree's mean arrival, because their 4.0 ns bound ignores clock latency and the mean arrival would count about 2 ns of latency at the port (the synchronizer's first stage missed the bound by 1.3 ns before this change).
+
+The figures below are from the routed layout with extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - clk latency at the registers, range (mean)
+     - 1.559 to 1.682 ns (1.621)
+     - 0.695 to 0.766 ns (0.732)
+   * - axi_clk latency at the registers, range
+     - 1.729 to 1.760 ns
+     - 0.733 to 0.745 ns
+   * - axi_clk behind clk at the crossing registers
+     - 0.108 ns
+     - 0.017 ns
+   * - SRAM clock pins ahead of the flops that drive and capture them
+     - 0.43 to 0.52 ns
+     - 0.18 to 0.23 ns
+   * - Largest slew at a register clock pin (tree builder, estimated)
+     - 101 ps
+     -
+
+- The clk tree has 2,852 buffers, and 2,101 of its nets drive 8 pins. No clock net drives more than 8 pins. axi_clk has 11 buffers, its eco leaves and 9 delay buffers at its root.
+- There are 114 eco leaves: 36 on axi_clk (133 sinks), 62 on the crossing registers (248 sinks) and 16 on the pass-end logic (28 sinks). None drives more than 7.
+- Hold repair after the tree added 405 buffers, 0.2% of the area.
+
+The SRAM's input hold (0.85 to 0.91 ns at the slow corner) is now mostly covered by the early branch. The remaining misses, up to 0.17 ns on estimates, were repaired with buffers.
+
+Routing
+-------
+
+flow/route.tcl routes the tree's database and flow/fill.tcl finishes it.
+
+1. Global routing with Metal2 0.65, Metal3 0.5 and Metal4 and Metal5 0.15 kept free, on the 0.48 um and 0.42 um tracks that the floorplan sets. The stage stops where any gcell edge needs more wires than it has tracks, and route_congestion.rpt in the build folder then shows where. Edges that take some of the tracks kept free for pin access are counted in the summary.
+2. Hold is repaired again on the global routes to 0.1 ns, since placement estimates read the SRAM inputs up to 0.07 ns better than extraction, and the global routes follow the new cells.
+3. Antenna repair with sg13g2_antennanp diodes and 10% of margin on the ratios.
+4. Detailed routing on Metal2 to Metal5. Metal1 serves only the cells' pins, and no signal wire goes above Metal5.
+5. Fill with sg13g2_fill_1 to sg13g2_fill_8 only, because the kit's decap cells break the Metal1 rule M1.b, then the supply connections again.
+6. final.odb, final.def (written before any extraction, which would drop the router's patches) and final.v (without fill cells).
+
+flow/gds.py streams final.def with KLayout into final.gds, with the layouts of the standard cells and of the SRAM taken from the kit. All LEF and map paths are given whole, since the technology file counts them from the DEF's folder, and a DEF read from elsewhere would lose its vias with only a warning. The kit's map writes pin shapes on the drawing datatype as well as the pin datatype. The script fails on a cell without a drawn layout or a routing without vias. flow/picture.tcl draws layout.png and placement.png.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the tree (estimated)
+     - Routed (extracted)
+   * - Worst setup slack, func, slow corner
+     - +0.978 ns
+     - +0.998 ns (SRAM read into its capture flop)
+   * - Worst setup slack, shift, slow corner
+     - +12.30 ns
+     - +15.22 ns
+   * - Total negative slack
+     - 0
+     - 0
+   * - Worst hold slack, slow / fast
+     - +0.193 / +0.081 ns
+     - +0.107 / +0.015 ns (scan_in[1] into the first flop of its chain)
+   * - Global-route edges over the share kept free / short of tracks
+     - 2 / 0
+     - 1 / 0
+   * - Router violations, antenna violations, unrouted nets
+     -
+     - 0, 0, 0
+   * - Cell and SRAM area
+     - 2,859,733 um2
+     - 2,861,689 um2 (57.4% of the core)
+
+The signal wiring is 6.87 m long (Metal2 1.46 m, Metal3 2.16 m, Metal4 1.64 m, Metal5 1.61 m) with 898,733 vias. The one edge over its kept share lies at the south-east corner of S0, where the test stream's wires from the north edge turn west under the macro to the test store, and it still has free tracks. Antenna repair added 49 diodes and 367 jumpers.
+
+After routing the flow fails on a router violation or a negative slack that signoff/pending does not list, and on an antenna violation, an unrouted net, a clock net with more than 8 loads or an eco leaf with more than 7. A row NAME:slack or NAME:slack:setup/func/slow (sign-off's item names, * allowed) covers a slack, and NAME:routing or NAME:routing:rules/* covers router violations. The constraint check of the reports sets apart the 22 AXI input bits that drive nothing (the low address bits and the upper data and strobe bits), which the timer lists as unconstrained once the clocks are propagated. Any other unconstrained endpoint fails.
+
+Stage times on 8 threads from a clean build: clock tree 28 s, routing 10 s, fill and final database 3 s, the four reports after the tree and routing 17 s, GDS 7 s and the two pictures 11 s. The whole flow from RTL to GDS takes under 2 minutes.
+
 Checks
 ------
 
@@ -247,6 +338,6 @@ An early sign-off run on the placed DEF passes its lock, exceptions and constrai
 Not done yet
 ------------
 
-- Clock tree, routing and the reports after them, so hold, clock slew and the early SRAM clock are not yet checked.
+- The routed layout has not been through sign-off yet, so its extraction, clock slew at the typical corner and the fast-corner hold of 0.015 ns are this flow's own figures.
 - The static drop above is an early reading, not sign-off's.
 - The peak search and the warp are not held to their planned parts of the floorplan.

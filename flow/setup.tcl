@@ -85,3 +85,34 @@ proc with_density_limits {script} {
   uplevel 1 $script
   foreach blockage $limits { odb::dbBlockage_destroy $blockage }
 }
+
+# CLOCK ARRIVAL
+# The mean arrival of the rising clock edge at a set of clock pins, midway
+# between early and late, in ns.
+proc mean_arrival {pins scene} {
+  set sum 0.0
+  foreach pin $pins {
+    with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "clock: no rising clock arrival at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + ($early + $late) / 2.0}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# The core registers that cross to and from the register file.
+proc crossing_registers {} {
+  set core {}
+  foreach cell [all_registers -clock clk -cells] { dict set core [get_full_name $cell] 1 }
+  set found {}
+  foreach pin [get_fanin -to [get_pins -of_objects [all_registers -clock axi_clk -cells] -filter "name == D"] -startpoints_only -flat] {
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $core $name]} { dict set found $name 1 }
+  }
+  foreach pin [get_fanout -from [all_registers -clock axi_clk -output_pins] -endpoints_only -flat] {
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $core $name]} { dict set found $name 1 }
+  }
+  return [dict keys $found]
+}

@@ -1,0 +1,164 @@
+source flow/setup.tcl
+read_db $build/place.odb
+read_mode func
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ECO LEAVES
+# The leaves that drive the register file, the core registers that cross to
+# and from it, and the fit's pass-end logic keep one free slot, so that the
+# second ECO's flops can join them within the fanout limit of 8. The flow
+# builds these leaves itself, at most 7 sinks each, and the tree builder
+# takes them as sinks.
+set eco_groups [dict create register_file {} crossing {} pass_end {}]
+foreach pin [all_registers -clock axi_clk -clock_pins] {
+  dict lappend eco_groups register_file $pin
+}
+set crossing [crossing_registers]
+foreach name $crossing { dict lappend eco_groups crossing [get_pins $name/CLK] }
+# The pass counter and step, the weight count and the fit's status flops.
+set pass_end_pattern {^u_fit_solver\.(pass|step|inliers|u_normal\.count)\[|^u_fit_solver\.(running|first_pass|fit_done|fit_busy)\$}
+foreach cell [all_registers -clock clk -cells] {
+  set name [get_full_name $cell]
+  if {[regexp $pass_end_pattern $name]} { dict lappend eco_groups pass_end [get_pins $name/CLK] }
+}
+dict for {group pins} $eco_groups {
+  if {![llength $pins]} { error "cts: no sinks found for the $group leaves" }
+}
+
+# Sinks are cut in halves across the longer side of their box until each
+# part fits a leaf, in count and in span (half the perimeter of its box).
+proc split_sinks {sinks size span} {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size && $width + $height <= $span} { return [list $sinks] }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] [split_sinks [lrange $sorted $half end] $size $span]]
+}
+
+set eco_leaf_size 7
+set eco_leaf_span [expr {120 * $dbu}]
+set eco_leaves {}
+set leaf_count 0
+dict for {group pins} $eco_groups {
+  # One set of leaves for each clock net, as a leaf drives a single net.
+  set by_net {}
+  foreach pin [lsort -unique $pins] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    lassign [$iterm getAvgXY] found x y
+    dict lappend by_net [[$iterm getNet] getName] [list [get_full_name $pin] $x $y]
+  }
+  dict for {net sinks} $by_net {
+    foreach part [split_sinks $sinks $eco_leaf_size $eco_leaf_span] {
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $part { lindex $sink 1 }]] / [llength $part] / double($dbu)}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $part { lindex $sink 2 }]] / [llength $part] / double($dbu)}]
+      set leaf [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [lmap sink $part { lindex $sink 0 }]] \
+        -buffer_name eco_leaf_$leaf_count -net_name eco_leaf_net_$leaf_count -location [list $x $y]]
+      # The tool appends a number to the names given.
+      set inst [$block findInst [get_full_name $leaf]]
+      $inst rename eco_leaf_$leaf_count
+      [[$inst findITerm X] getNet] rename eco_leaf_net_$leaf_count
+      set_dont_touch [get_cells eco_leaf_$leaf_count]
+      set_dont_touch [get_nets eco_leaf_net_$leaf_count]
+      lappend eco_leaves [list eco_leaf_$leaf_count $group]
+      incr leaf_count
+    }
+  }
+}
+detailed_placement
+
+# SRAM CLOCK BRANCH
+# The SRAM clock pins are clocked 0.5 ns ahead of the flops around them. The
+# read then has time for the wire to its capture flop, and the SRAM's input
+# hold of about 0.9 ns is mostly covered. The tree builds this latency and
+# then removes it from the constraints.
+set_clock_latency -0.5 [get_pins *u_macro/A_CLK]
+
+# TREES
+# Leaves drive 8 sinks at most, the library's fanout limit.
+# CTS_ARGS holds the tool's own options for the tree builder.
+set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
+clock_tree_synthesis -sink_clustering_size 8 {*}$cts_args
+
+# REGISTER CLOCK BALANCE
+# axi_clk's tree is short, so it would reach the register file over 1 ns
+# before clk reaches the core registers that cross to it. Buffers at its root
+# delay it to clk's insertion there, so that every crossing keeps its 8 ns
+# without hold repair. They are of the tree's own family, to follow it over
+# the corners.
+set core_pins [get_pins [lmap name $crossing { string cat $name /CLK }]]
+set register_pins [all_registers -clock axi_clk -edge_triggered -clock_pins]
+
+# The gap is measured on global routes. Placement estimates read clk's long
+# trunks about 0.16 ns slower than extraction, and the short chain not, while
+# global routes come within 0.05 ns of it. The chain itself is timed on
+# placement estimates, as its wires are short.
+set_route_adjustments
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set gap [expr {[mean_arrival $core_pins slow] - [mean_arrival $register_pins slow]}]
+# This trial route leaves its congestion markers in the database, which the
+# routing stage would report as its own.
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+estimate_parasitics -placement
+set target [expr {[mean_arrival $register_pins slow] + $gap}]
+puts [format "BALANCE axi_clk %.3f ns ahead of clk on global routes" $gap]
+
+set port [$block findBTerm axi_clk]
+set port_box [$port getBBox]
+set port_x [expr {[$port_box xMax] / double($dbu) + 10.0}]
+set port_y [expr {[$port_box yMin] / double($dbu)}]
+# Stages are added while the gap left exceeds half a stage.
+set left $gap
+set stage_delay 0.1
+for {set k 0} {$left > $stage_delay / 2} {incr k} {
+  if {$k >= 40} { error "cts: axi_clk still [format %.3f $left] ns ahead of clk after $k delay stages" }
+  set cell [insert_buffer -buffer_cell sg13g2_buf_4 -net axi_clk -buffer_name axi_clk_delay -net_name axi_clk_delay_net \
+    -location [list [expr {$port_x + 5.0 * $k}] $port_y]]
+  set inst [$block findInst [get_full_name $cell]]
+  $inst rename axi_clk_delay_$k
+  [[$inst findITerm X] getNet] rename axi_clk_delay_net_$k
+  set_dont_touch [get_cells axi_clk_delay_$k]
+  set_dont_touch [get_nets axi_clk_delay_net_$k]
+  estimate_parasitics -placement
+  set now [expr {$target - [mean_arrival $register_pins slow]}]
+  set stage_delay [expr {$left - $now}]
+  set left $now
+  puts [format "BALANCE stage %d leaves %.3f ns" $k $left]
+}
+detailed_placement
+puts [format "BALANCE axi_clk behind clk at the crossings on placement estimates: slow %.3f ns, fast %.3f ns" \
+  [expr {[mean_arrival $register_pins slow] - [mean_arrival $core_pins slow]}] \
+  [expr {[mean_arrival $register_pins fast] - [mean_arrival $core_pins fast]}]]
+
+# TIMING REPAIR
+# Port budgets now follow the tree. Hold keeps 0.1 ns in hand, which the
+# SRAM inputs need once the wires are extracted.
+set ::clock_tree_built 1
+read_mode func
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+check_supplies
+
+# The leaves that keep a free slot, for the second ECO.
+set file [open $build/eco_leaves.txt w]
+puts $file "# leaf group sinks x_um y_um"
+foreach record $eco_leaves {
+  lassign $record name group
+  set inst [$block findInst $name]
+  set sinks [expr {[llength [[[$inst findITerm X] getNet] getITerms]] - 1}]
+  if {$sinks > $eco_leaf_size} { error "cts: $name drives $sinks sinks" }
+  lassign [$inst getLocation] x y
+  puts $file [format "%s %s %d %.2f %.2f" $name $group $sinks [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+close $file
+
+write_db $build/cts.odb
