@@ -16,6 +16,18 @@ gds = "$build/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and their lockup latch are put in after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch between the axi_clk and clk flops of chain 0"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
