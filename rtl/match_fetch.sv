@@ -308,10 +308,15 @@ module match_fetch #(
     logic [127:0] entry [16];
     logic [127:0] returning;
 
+    // Each word is written through a constant slice. A variable part-select
+    // on the left side becomes a shift by a negative amount in the flattened
+    // netlist, and the simulator reads that shift as zero.
     always_comb begin
       returning = entry[0];
-      if (return_valid[2] && (return_ring[2] == 1'(b))) begin
-        returning[32*return_word[2] +: 32] = strip_data;
+      for (int i = 0; i < 4; i++) begin
+        if (return_valid[2] && (return_ring[2] == 1'(b)) && (return_word[2] == 2'(i))) begin
+          returning[32*i +: 32] = strip_data;
+        end
       end
     end
 
