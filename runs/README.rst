@@ -1,0 +1,15 @@
+Runs
+====
+
+Each row is a run that decided something. WNS and TNS are setup in func at the slow corner, hold is the worst in func at the slow and the fast corner, and the area is the placed cell area with the SRAMs (the synthesis row gives the synthesized cell area without them). Overflow counts congested global-route cells. The records below give the cause and the fix.
+
+.. csv-table::
+   :file: runs.csv
+   :header-rows: 1
+
+.. toctree::
+
+   r01-trial-synthesis
+   r03-first-clock-tree
+   r05-route-balanced
+   r07-netlist-checks

@@ -1,0 +1,8 @@
+run,commit,stage,wns_ns,tns_ns,hold_slow_ns,hold_fast_ns,overflow,drc,area_um2,note
+r01-trial-synthesis,eb58c83,synthesis,,,,,,,1683781,94706 logic cells at 17 columns; MATCH_COLUMNS stays 17
+r02-first-placement,284d95d,placement,0.576,0.000,-0.538,-0.230,0,,2807278,hold before the tree only on SRAM inputs
+r03-first-clock-tree,eb4d282 (earlier settings),clock tree,-1.32,-5.76,-1.23,,,,,reset bound broken by the tree's mean arrival; axi_clk 1.5 ns early
+r04-first-route,eb4d282 (earlier settings),detailed route,1.063,0.000,0.064,0.029,0,0,2853497,hold repaired on placement estimates only
+r05-route-balanced,eb4d282,detailed route,0.998,0.000,0.107,0.015,1 edge,0,2861689,axi_clk balanced on a trial global route
+r06-release-flow,2b24576,GDS,0.998,0.000,0.107,0.015,1 edge,0,2861689,clean build in 2 min 14 s on 6 threads; input of the first whole sign-off run
+r07-mutants-on-netlist,2b24576,mutation check,,,,,,,,29 of 30 and 15 of 20 mutants caught after the part-select fix
