@@ -35,13 +35,13 @@ A block takes 17 offsets in dy, times the passes over dx, times 16 rows, one row
      - 64 x 272 = 17,408, plus at most 1,000 of pipeline fill and peak refinement
      - 64 x 1,360 = 87,040, plus at most 1,500
    * - Fit, six passes
-     - at most 900 (835 planned)
-     - at most 900
+     - at most 900 (683 as built)
+     - at most 900 (683 as built)
    * - Warp, 16,384 pixels and 8 record words
      - about 16,420
      - about 16,420
    * - Tile pair
-     - about 37,800 against the specification's 40,000
+     - about 37,800 against the specification's 40,000 (36,646 measured by the bench)
      - about 107,900 against 110,000
 
 The reference load overlaps only the warp's pipeline drain and record, so the steady-state period is close to the sum of the four phases. The margin at 17 columns is about 2,200 cycles, or 5.5%, and most of it is the matching overhead allowance.
@@ -84,7 +84,7 @@ Units
      - ``cherkasy_reg``
      - about 105,000
 
-``MATCH_COLUMNS`` is the sizing parameter, 17 planned and 4 to 17 accepted. The figures above are estimates. The trial synthesis counts the cells, and the parameter is then set within its range to come nearest 105,000 (see the run records).
+``MATCH_COLUMNS`` is the sizing parameter, 17 planned and 4 to 17 accepted. The figures above are the plan's estimates. The trial synthesis counted 94,706 logic cells at 17 columns, fewer than 105,000, so the parameter stays at 17 (run r01). Synthesized alone, the matching unit takes about 45,000 cells, the fit about 32,000 and the warp about 18,000. The fit is larger than planned because its sweeps read four and two blocks a cycle, and it is faster than planned: 683 cycles against the plan's 835.
 
 SRAMs, clock gates and reset synchronizers sit behind the wrappers ``sram_512x32``, ``clock_gate`` and ``reset_sync``.
 
@@ -161,10 +161,10 @@ A_DOUT is therefore captured in flops against the macro's pin edge with no logic
 Floorplan
 ---------
 
-The outline is a 4:1 rectangle with the long edges north and south, between the acquisition block and the defect comparator, sized at 55% starting utilization. We define starting utilization as the standard-cell area after scan insertion plus the SRAM area, over the core area, at the floorplan. At the plan's estimate of 2.2 mm2 of cells and 0.80 mm2 of SRAM the core is about 5.5 mm2, or about 4,700 x 1,170 um. The synthesized area sets the real figure, and RTL freeze fixes it (:doc:`floorplan`).
+The outline is a 4:1 rectangle with the long edges north and south, between the acquisition block and the defect comparator, sized at 55% starting utilization. We define starting utilization as the standard-cell area after scan insertion plus the SRAM area, over the core area, at the floorplan. At the plan's estimate of 2.2 mm2 of cells and 0.80 mm2 of SRAM the core is about 5.5 mm2, or about 4,700 x 1,170 um. The synthesized area sets the real figure: 1.95 mm2 of cells after scan insertion gives a die of 4529.28 x 1130.22 um (:doc:`floorplan`).
 
 - The SRAMs sit in two rows against the north and south core edges, R0 R1, gap, R2 R3 S0 on the north in orientation R0 and R4 R5, gap, R6 R7 S1 on the south in MX, so that every macro's pins face the centre band. The gap of about 100 um carries the stream pins and vertical wiring and is kept free of cells.
-- The centre band holds the bank flops, the row assembler, the test block cache and the warp engine, with the warp's output stage below the south gap. The columns and the peak search fill the east third, next to S0, S1 and the test pins. The register file, the sequencer and the fit fill the west third, at the AXI pins.
+- The centre band holds the bank flops, the row assembler, the test block cache and the warp engine, with the warp's output stage in the band just north of the south gap, which stays free of cells. The columns and the peak search fill the east third, next to S0, S1 and the test pins. The register file, the sequencer and the fit fill the west third, at the AXI pins.
 - Signals use Metal1 to Metal5. The SRAMs block Metal1 and Metal3 and most of Metal2 and Metal4, while Metal5 is free over them. The bank buses leave each macro on its pin edge and run east-west inside the centre band. The band is about 750 um high, about 1,750 tracks on each of Metal3 and Metal5, against 256 bits of bank data, 384 bits of broadcast to the columns and the local wiring.
 - Each bank bus is registered at the macro, again at the centre, and again at the entrance to the east third. The stream inputs and outputs are registered at their pins.
 
@@ -188,7 +188,7 @@ Pins
 Power grid
 ~~~~~~~~~~
 
-The grid uses Metal1 followpins, TopMetal1 straps running north-south that carry the block's power pins, and Metal5 straps running east-west over the SRAM rows that reach the macros' Metal4 supply pins (VDD!, VDDARRAY!, VSS!). Metal5 straps over the logic stay sparse, so that Metal5 keeps its tracks for the east-west buses. TopMetal2 is the chip's. The specification allows 3% of static drop on each rail for the block, and the chip's TopMetal2 grid above it has its own share, since the drops of the two levels add.
+The grid uses Metal1 followpins, TopMetal1 straps running north-south that carry the block's power pins, and Metal5 straps running east-west over the SRAM rows that reach the macros' Metal4 supply pins (VDD!, VDDARRAY!, VSS!). There are no Metal5 straps over the logic, so that Metal5 keeps its tracks for the east-west buses: a strap there failed the grid's channel check, and joining one to the rails took the vertical capacity of 3,700 global-route cells. TopMetal2 is the chip's. The specification allows 3% of static drop on each rail for the block, and the chip's TopMetal2 grid above it has its own share, since the drops of the two levels add.
 
 Clock tree
 ~~~~~~~~~~
