@@ -77,7 +77,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=both_resets",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=far_motion"
     ]
   },
   "spec": "doc/interface.rst",

@@ -29,6 +29,8 @@ The bench in tb/ drives both input streams, both output handshakes and the AXI4-
      - axi_rst_n alone at idle and in mid-traffic: the pair finishes on its latched configuration and no new pair starts until ENABLE is written; accesses in the first cycle after the reset (R2-3).
    * - test=both_resets
      - Both resets at their minimum lengths in three orders and phases.
+   * - test=far_motion
+     - Two pairs back to back whose block minima lie at dx +4 and +5, dx -6 and -7, and dy +7, so that the minimum tree's tie order, the SAD capture of the outer columns and the test rows of the outer dy are all exercised.
    * - test=crossing
      - Drops at both clk phases of axi_clk, a clear swept over the edge that sets a flag (the set wins), and each reset swept cycle by cycle around a drop (DR-4, DR-6).
 
@@ -53,3 +55,11 @@ Sign-off and own scripts
 ------------------------
 
 Sign-off runs the bench on the RTL and on the netlists, coverage and mutants, equivalence, crossings, timing, layout and decks. The project's own scripts cover a scan shift through every chain, a four-state reset simulation in which no control output is unknown after reset, the DR-8 slack floor, the DR-9 leaf fanouts and the clock figures that sign-off does not give.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The mutation check leaves three mutants that no test at the ports can tell from the design. We keep them listed here rather than change the design or the draw.
+
+- The matching unit's clock gate held open outside reset as well. The gate only closes while the unit is idle, where every control flop holds a value that more clock edges keep, and the data registers are rewritten before use.
+- match_peak's block_end without reset, and fit_mac's multiplied without reset. Each can differ only in the first cycle of a core reset, and every later use is preceded by a clear. A scratch bench with a core reset at every edge over a block end (61 resets) and over a whole fit (810 resets) did not separate them.

@@ -210,6 +210,28 @@ def build_cases():
         "reference": reference_of(texture),
         "test": moved(texture, (1664, 0, 0, -1472, 0, 0), 1808, 2),
     })
+
+    # Most minima land at dx = 4, on the left pair of the last group of the
+    # row's minimum tree, and at dy = 7, whose lower neighbour comes from the
+    # last row of the search window.
+    texture = Texture(909, FINE)
+    cases.append({
+        "name": "far_right",
+        "text": "translation of (4.375, 7.25) pixels, which puts the minima at dx = 4 and "
+                "dy = 7, noise of +/-2",
+        "reference": reference_of(texture),
+        "test": moved(texture, (1120, 0, 0, 1856, 0, 0), 1909, 2),
+    })
+
+    # Minima at dx = -6 and -7 take the SAD of dx = -7 as a neighbour or as the minimum.
+    texture = Texture(1010, ROUGH)
+    cases.append({
+        "name": "far_left",
+        "text": "translation of (-6.3125, 6.8125) pixels and a rotation of about 0.3 degrees, "
+                "which puts the minima at dx = -6 or -7 and dy = 7, noise of +/-2",
+        "reference": reference_of(texture),
+        "test": moved(texture, (-1616, 0, 328, 1744, -328, 0), 2010, 2),
+    })
     return cases
 
 

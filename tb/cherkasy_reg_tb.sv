@@ -1000,6 +1000,17 @@ module cherkasy_reg_tb;
     expect_idle(500, "after the last pair");
   endtask
 
+  // Minima far from the centre of the search window, in both directions of
+  // x and next to its last row, with blocks that follow without a gap.
+  task automatic run_far_motion();
+    watchdog = 120000;
+    plan_pair(CASE_FAR_RIGHT);
+    plan_pair(CASE_FAR_LEFT);
+    start_plan(0);
+    run_planned(0);
+    expect_idle(200, "after the last pair");
+  endtask
+
   task automatic poll_registers(input int count);
     logic [31:0] value;
     while (records < count) begin
@@ -1721,6 +1732,7 @@ module cherkasy_reg_tb;
       "axi_reset":   run_axi_reset();
       "both_resets": run_both_resets();
       "crossing":    run_crossing();
+      "far_motion":  run_far_motion();
       default:       fatal($sformatf("unknown test %s", test_name));
     endcase
 

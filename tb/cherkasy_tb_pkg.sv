@@ -26,7 +26,7 @@ package cherkasy_tb_pkg;
   localparam int BEATS  = 2048;
   localparam int PIXELS = 16384;
   localparam int WORDS  = 8;
-  localparam int CASES  = 9;
+  localparam int CASES  = 11;
 
   // case numbers, in the order that the vector generator writes them
   localparam int CASE_AFFINE_ROTATION    = 0;
@@ -38,6 +38,8 @@ package cherkasy_tb_pkg;
   localparam int CASE_CONTRAST_STRICT    = 6;
   localparam int CASE_SUBPIXEL_SHIFT     = 7;
   localparam int CASE_WINDOW_EDGE        = 8;
+  localparam int CASE_FAR_RIGHT          = 9;
+  localparam int CASE_FAR_LEFT           = 10;
 
   // framing of one tile on its stream
   localparam int FRAME_GOOD  = 0;

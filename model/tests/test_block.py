@@ -8,7 +8,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model import block, cases  # noqa: E402
-from model.match import match_tile  # noqa: E402
+from model.match import match_block, match_tile  # noqa: E402
 
 BEATS = block.BEATS
 
@@ -196,6 +196,21 @@ def test_featureless_tile_gives_zero_motion_and_flags(bench_cases):
     assert words[7] & 0x3 == 0x3
     assert fit["degenerate"] and fit["aborted"]
     assert set(pixels) == {0x5A}
+
+
+# FAR MINIMA ON THE BENCH CASES
+# The far_motion run relies on these cases to put confident inlier blocks on
+# the outer entries of the row search and next to the last row of the window.
+@pytest.mark.parametrize("name, columns", [("far_right", {4, 5}), ("far_left", {-6, -7})])
+def test_far_cases_place_confident_minima(bench_cases, name, columns):
+    case = bench_cases[name]
+    minima = [match_block(case["reference"], case["test"], bx, by) for by in range(8) for bx in range(8)]
+    placed = [m for m in minima
+              if m["dx"] in columns and m["dy"] == 7 and m["confidence"] >= block.CONF_THRESHOLD_RESET]
+    assert len(placed) >= 48
+    pixels, words, fit = block.process_pair(case["reference"], case["test"])
+    assert words[6] >= 48
+    assert words[7] & 0x3 == 0
 
 
 def test_vectors_regenerate_exactly(tmp_path):
