@@ -33,7 +33,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set clock_gates [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *]
 set_dont_touch $clock_gates
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+file delete -force $out_dir/synth_stages
+synthesize -stages $out_dir/synth_stages
 write_netlist $out_dir/synth.v
 
 # REPORTS
