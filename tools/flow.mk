@@ -11,6 +11,10 @@ PNR_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
 export PNR_SETUP := tools/pnr_setup.tcl
 pnr_command = laypnr -threads $(THREADS) -no_splash --no-guess -exit $(1)
 pnr_report_command = env PNR_CHECKS='clocked timed' $(call pnr_command,$(1))
+# Placement times both modes in one session. Switching between them draws
+# STA-1556 (commands that name no scene take the mode's first), which the
+# stages behind it allow through PNR_CHECKS.
+place_command = laypnr -threads $(THREADS) -no_splash --no-guess --allow STA-1556 -exit flow/place.tcl
 
 # The stages behind placement. PNR_CHECKS names the checks that end each run;
 # setup and hold are left to flow/report.tcl, which reads signoff/pending.
@@ -18,6 +22,8 @@ pnr_report_command = env PNR_CHECKS='clocked timed' $(call pnr_command,$(1))
 # - CTS-9354: the ECO leaves and the axi_clk delay cells are under dont_touch
 #   and get no tree of their own.
 # - CTS-9357: the latency set on the SRAM clock pins is built and removed.
+# - STA-3451: the tree is built under func alone, and the constraints that
+#   built it are dropped when timing repair reads both modes.
 # - DRT-9890: no step holds the LEF's density, current density and preferred
 #   enclosure rules; fill, sign-off's decks and its drop analysis cover them.
 # - STA-9764: input ports that drive nothing are listed as unconstrained
@@ -25,7 +31,7 @@ pnr_report_command = env PNR_CHECKS='clocked timed' $(call pnr_command,$(1))
 #   and fails on any other.
 # CTS_ARGS: -latency_as_skew builds the latency set on a clock pin as skew.
 pnr_stage_command = env PNR_CHECKS='$(2)' laypnr -threads $(THREADS) -no_splash --no-guess --allow $(3) -exit $(1)
-cts_command = env CTS_ARGS=-latency_as_skew $(call pnr_stage_command,flow/cts.tcl,placement clocked limits,CTS-9354$(comma)CTS-9357)
+cts_command = env CTS_ARGS=-latency_as_skew $(call pnr_stage_command,flow/cts.tcl,placement clocked limits,CTS-9354$(comma)CTS-9357$(comma)STA-3451)
 route_command = $(call pnr_stage_command,flow/route.tcl,placement clocked routed antennas limits,DRT-9890)
 fill_command = $(call pnr_stage_command,flow/fill.tcl,placement clocked routed antennas limits,DRT-9890)
 tree_report_command = $(call pnr_stage_command,flow/report.tcl,clocked,STA-9764$(comma)DRT-9890)
