@@ -25,8 +25,8 @@ We define starting utilization as the standard-cell area after scan insertion pl
      - 4529.28 x 1130.22 um, ratio 4.007
    * - Starting utilization
      - 55.00%
-   * - Utilization after placement (ties, repair buffers and the scan enable tree added)
-     - 56.3%
+   * - Utilization after placement (ties, port and repair buffers and the scan enable tree added)
+     - 56.5%
 
 Synthesis counts 94,706 logic cells (buffers and ties aside) and 3 clock gates. The plan estimated 2.2 mm2 of cells and a core of about 4,700 x 1,170 um. The RTL as built needs 11% less area. The outline is fixed at RTL freeze.
 
@@ -169,14 +169,18 @@ Every flop is swapped for its scan twin after the floorplan and before the power
 - The clk flops are cut into eight bands from south to north, one for each chain. A chain runs east on the lower half of its band and back west on the upper half, so that it starts and ends near the scan ports on the west edge.
 - The first stage of each reset synchronizer is followed directly by its second stage, so no chain ends on a first stage and its output feeds only the second stage.
 - scan_out was tied low in the RTL. The stitch replaces its driver with a buffer from the chain's last flop.
-- scan_en reaches all 18,308 scan enables and the 3 clock gates' test enables through a tree of 3,107 buffers and inverters with a fanout of at most 8.
+- scan_en reaches all 18,308 scan enables and the 3 clock gates' test enables through a tree of 4,457 buffers and inverters with a fanout of at most 8. Repair builds it under the shift constraints, where scan_en switches (see Placement).
 
 The stitch writes the chains in order to scan_chains.json and the entries that the sign-off configuration needs (the inserted scan ports and enable, the lockup latch) to scan_inserted.toml, both in the build folder.
 
 Placement
 ---------
 
-Placement is timing-driven at the slow corner with the scan flops, the clock gates, the derates and the uncertainty in place, and ideal clocks. The placed design has 110,456 instances.
+Placement is timing-driven at the slow corner with the scan flops, the clock gates, the derates and the uncertainty in place, and ideal clocks. The placed design has 111,892 instances.
+
+Placement and every repair after it time both modes in one session, with func at the slow and fast corners and shift at both as well. func holds scan_en at 0, so under func alone the nets of the scan enable tree carry no transition. Repair then built that tree for fanout alone, from chains of the smallest buffers, and setup repair after the tree sized it down further as logic without timing. At sign-off the leaf that drives two of the clock gates' test enables loaded its sg13g2_buf_1 with 429 fF against the limit of 300 fF, and the enables saw a slew of 2.76 ns against 2.51 ns. Under shift the tree is repaired for slew and load like any other net.
+
+Every port that switches meets a buffer of its own (sg13g2_buf_2, which repair may resize), put in after the timed placement and before its repair, so that the outside sees one known load. The detailed placement keeps each buffer next to its pin. Put in before the timed placement, the buffers changed it enough to add five global-route edges over their kept share at the south-east corner of S0. Clock ports have their tree instead.
 
 .. list-table::
    :header-rows: 1
@@ -185,19 +189,19 @@ Placement is timing-driven at the slow corner with the scan flops, the clock gat
      - func
      - shift
    * - Worst setup slack, slow corner
-     - +0.58 ns (SRAM read into its capture flop)
-     - +14.03 ns (scan_en into the test block cache)
+     - +0.53 ns (fit pass step into the residual sweep)
+     - +17.94 ns (scan_en into the fit's normal equations)
    * - Total negative slack
      - 0
      - 0
    * - Worst hold slack before the tree, slow / fast
      - -0.54 / -0.23 ns (SRAM inputs)
      - -0.54 / -0.23 ns
-   * - Global-route cells that overflow (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15 kept free)
-     - 0
+   * - Global-route edges over the share kept free (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15)
+     - 3
      -
 
-The target at placement is a worst slack of -0.40 ns or better in func. The worst paths are the SRAM reads (6.72 ns from A_CLK at the slow corner with the derate) into the flops behind the pin edge, which the early SRAM clock branch will relieve. The hold misses are the SRAM inputs that DR-7 describes, to be repaired after the tree.
+The target at placement is a worst slack of -0.40 ns or better in func. The SRAM reads (6.72 ns from A_CLK at the slow corner with the derate) into the flops behind the pin edge come next to the worst path, and the early SRAM clock branch will relieve them. The hold misses are the SRAM inputs that DR-7 describes, to be repaired after the tree.
 
 The units land as planned, but for the peak search, which sits mostly in the band next to the fetch, and the warp, which leans west towards the fit:
 
@@ -210,41 +214,41 @@ The units land as planned, but for the peak search, which sits mostly in the ban
      - East third
    * - Columns (3,213)
      - 0%
-     - 3%
-     - 97%
+     - 2%
+     - 98%
    * - match_fetch (6,452)
      - 0%
      - 31%
      - 69%
    * - match_peak (994)
      - 1%
-     - 78%
-     - 21%
+     - 79%
+     - 20%
    * - fit_solver (4,343)
      - 100%
      - 0%
      - 0%
    * - warp_engine (1,907)
-     - 63%
-     - 37%
+     - 64%
+     - 36%
      - 0%
    * - register_file, tile_sequencer (460)
      - 100%
      - 0%
      - 0%
 
-Stage times on 8 threads: synthesis 5 s, floorplan 1 s, scan swap under 1 s, power grid 1 s, placement and stitching 14 s, the two timing reports 3 s and the floorplan check 15 s, so the flow takes about 40 s from RTL to the checked placement.
+Stage times on 8 threads: synthesis 9 s, floorplan 1 s, scan swap under 1 s, power grid 1 s, placement, stitching and port buffers 21 s, the two timing reports 4 s and the floorplan check 13 s, so the flow takes about 50 s from RTL to the checked placement.
 
 Clock tree
 ----------
 
 flow/cts.tcl builds the trees on the placed design, in this order:
 
-- The leaves that the second ECO needs are built first, by the flow. Every sink of axi_clk (the register file and its reset synchronizer), every core register that crosses to or from the register file (the sequencer's parameter, status and event registers and its configuration copies, found by tracing the register file's fan-in and fan-out), and the fit's pass-end logic (pass, step, running, first_pass, fit_busy, fit_done, inliers and the weight count) are cut into groups of at most 7 sinks and at most 120 um of half perimeter. Each group gets an sg13g2_buf_4 leaf named eco_leaf_N, which is kept as it is by the later steps. The list goes to eco_leaves.txt in the build folder (leaf, group, sinks, place), for the check of DR-9 on the base layout.
+- The leaves that the second ECO needs are built first, by the flow. Every sink of axi_clk (the register file and its reset synchronizer), every core register that crosses to or from the register file (the sequencer's parameter, status and event registers and its configuration copies, found by tracing the register file's fan-in and fan-out), and the fit's pass-end logic (pass, step, running, first_pass, fit_busy, fit_done, inliers, the weight count and the weight sum) are cut into groups of at most 7 sinks and at most 120 um of half perimeter. Each group gets an sg13g2_buf_4 leaf named eco_leaf_N, which is kept as it is by the later steps. The list goes to eco_leaves.txt in the build folder (leaf, group, sinks, place), for the check of DR-9 on the base layout.
 - The SRAM clock pins get a latency of -0.5 ns, which the tree builder builds as an early branch and then removes from the constraints.
 - Both trees are then built with leaves of at most 8 sinks, the library's fanout limit. The tree passes the three unit clock gates and balances the gated branches against the rest.
 - axi_clk's own tree is short, so buffers are added at its root until it reaches the register file at clk's insertion at the crossing registers. The gap is measured on a trial global route, because placement estimates read clk's long trunks about 0.16 ns slower than extraction does, and the buffers (sg13g2_buf_4, the tree's family) are added one at a time on placement estimates until less than half a stage is left.
-- The constraints are read again with the tree built, so that the port budgets count from the tree's mean arrival, and setup and then hold are repaired at both corners with 0.1 ns of hold margin, followed by detailed placement.
+- The constraints of both modes are read again with the tree built, so that the port budgets count from the tree's mean arrival, and setup and then hold are repaired in both modes at both corners with 0.1 ns of hold margin, followed by detailed placement.
 
 The raw resets are the one change to the constraints. Their input delay is now given on the clock itself instead of the tree's mean arrival, because their 4.0 ns bound ignores clock latency and the mean arrival would count about 2 ns of latency at the port (the synchronizer's first stage missed the bound by 1.3 ns before this change).
 
@@ -257,24 +261,24 @@ The figures below are from the routed layout with extracted wires.
      - Slow corner
      - Fast corner
    * - clk latency at the registers, range (mean)
-     - 1.559 to 1.682 ns (1.621)
-     - 0.695 to 0.766 ns (0.732)
+     - 1.526 to 1.680 ns (1.609)
+     - 0.688 to 0.752 ns (0.728)
    * - axi_clk latency at the registers, range
-     - 1.729 to 1.760 ns
-     - 0.733 to 0.745 ns
+     - 1.719 to 1.731 ns
+     - 0.730 to 0.734 ns
    * - axi_clk behind clk at the crossing registers
-     - 0.108 ns
-     - 0.017 ns
+     - 0.087 ns
+     - 0.019 ns
    * - SRAM clock pins ahead of the flops that drive and capture them
-     - 0.43 to 0.52 ns
-     - 0.18 to 0.23 ns
+     - 0.46 to 0.54 ns
+     - 0.19 to 0.23 ns
    * - Largest slew at a register clock pin (tree builder, estimated)
-     - 101 ps
+     - 98 ps
      -
 
-- The clk tree has 2,852 buffers, and 2,101 of its nets drive 8 pins. No clock net drives more than 8 pins. axi_clk has 11 buffers, its eco leaves and 9 delay buffers at its root.
-- There are 114 eco leaves: 36 on axi_clk (133 sinks), 62 on the crossing registers (248 sinks) and 16 on the pass-end logic (28 sinks). None drives more than 7.
-- Hold repair after the tree added 405 buffers, 0.2% of the area.
+- The clk tree has 2,868 buffers, and 2,215 of the 3,001 clock nets drive 8 pins. No clock net drives more than 8 pins. axi_clk has 9 buffers, its eco leaves and 9 delay buffers at its root.
+- There are 110 eco leaves: 33 on axi_clk (133 sinks), 59 on the crossing registers (248 sinks) and 18 on the pass-end logic (43 sinks, the 15 flops of the weight sum among them). None drives more than 7, so scripts/check_clock_leaves.py passes.
+- Hold repair after the tree added 427 buffers, under 0.2% of the area, and 78 more on the global routes.
 
 The SRAM's input hold (0.85 to 0.91 ns at the slow corner) is now mostly covered by the early branch. The remaining misses, up to 0.17 ns on estimates, were repaired with buffers.
 
@@ -299,32 +303,35 @@ flow/gds.py streams final.def with KLayout into final.gds, with the layouts of t
      - After the tree (estimated)
      - Routed (extracted)
    * - Worst setup slack, func, slow corner
-     - +0.978 ns
-     - +0.998 ns (SRAM read into its capture flop)
+     - +1.021 ns
+     - +1.051 ns (SRAM read into its capture flop)
    * - Worst setup slack, shift, slow corner
-     - +12.30 ns
-     - +15.22 ns
+     - +18.53 ns
+     - +18.38 ns
    * - Total negative slack
      - 0
      - 0
    * - Worst hold slack, slow / fast
-     - +0.193 / +0.081 ns
-     - +0.107 / +0.015 ns (scan_in[1] into the first flop of its chain)
+     - +0.198 / +0.100 ns
+     - +0.165 / +0.073 ns (bank 7's write data into the SRAM)
    * - Global-route edges over the share kept free / short of tracks
-     - 2 / 0
-     - 1 / 0
+     - 6 / 0
+     - 4 / 0
+   * - Slew, capacitance and fanout violations, both modes, slow and fast
+     - 0
+     - 0
    * - Router violations, antenna violations, unrouted nets
      -
      - 0, 0, 0
    * - Cell and SRAM area
-     - 2,859,733 um2
-     - 2,861,689 um2 (57.4% of the core)
+     - 2,863,113 um2
+     - 2,863,922 um2 (57.3% of the core)
 
-The signal wiring is 6.87 m long (Metal2 1.46 m, Metal3 2.16 m, Metal4 1.64 m, Metal5 1.61 m) with 898,733 vias. The one edge over its kept share lies at the south-east corner of S0, where the test stream's wires from the north edge turn west under the macro to the test store, and it still has free tracks. Antenna repair added 49 diodes and 367 jumpers.
+The signal wiring is 6.78 m long (Metal2 1.52 m, Metal3 2.31 m, Metal4 1.55 m, Metal5 1.40 m) with 882,859 vias. Each of the four edges over its kept share takes one track of it and still has free tracks. Two lie at the south-east corner of S0, where the test stream's wires from the north edge turn west under the macro to the test store, and two at the west edge in the fit's multiply-accumulate logic. The earlier layout, without port buffers and with func alone in its repairs, had one edge over, at S0. Antenna repair added 12 diodes and 342 jumpers.
 
-After routing the flow fails on a router violation or a negative slack that signoff/pending does not list, and on an antenna violation, an unrouted net, a clock net with more than 8 loads or an eco leaf with more than 7. A row NAME:slack or NAME:slack:setup/func/slow (sign-off's item names, * allowed) covers a slack, and NAME:routing or NAME:routing:rules/* covers router violations. The constraint check of the reports sets apart the 22 AXI input bits that drive nothing (the low address bits and the upper data and strobe bits), which the timer lists as unconstrained once the clocks are propagated. Any other unconstrained endpoint fails.
+After routing the flow fails on a router violation or a negative slack that signoff/pending does not list, and on an antenna violation, an unrouted net, a slew, capacitance or fanout violation in either mode at either corner, a clock net with more than 8 loads or an eco leaf with more than 7. The limits are read on the flow's own extraction, which is nominal, so a net within about 12% of its limit can still fail at sign-off's slow corner with its larger capacitance. A row NAME:slack or NAME:slack:setup/func/slow (sign-off's item names, * allowed) covers a slack, and NAME:routing or NAME:routing:rules/* covers router violations. The constraint check of the reports sets apart the 22 AXI input bits that drive nothing (the low address bits and the upper data and strobe bits), which the timer lists as unconstrained once the clocks are propagated. Any other unconstrained endpoint fails.
 
-Stage times on 8 threads from a clean build: clock tree 28 s, routing 10 s, fill and final database 3 s, the four reports after the tree and routing 17 s, GDS 7 s and the two pictures 11 s. The whole flow from RTL to GDS takes under 2 minutes.
+Stage times on 8 threads from a clean build: clock tree 38 s, routing 18 s, fill and final database 8 s, the four reports after the tree and routing 17 s, GDS 8 s and the two pictures 11 s. Timing both modes in placement, repair and fill costs about 35 s, so the flow from RTL to GDS takes about 2.5 minutes.
 
 Checks
 ------
@@ -338,6 +345,6 @@ An early sign-off run on the placed DEF passes its lock, exceptions and constrai
 Not done yet
 ------------
 
-- The routed layout has not been through sign-off yet, so its extraction, clock slew at the typical corner and the fast-corner hold of 0.015 ns are this flow's own figures.
+- Sign-off's slack, electrical, clocks, sdc, constrained, crossings, placement, antenna and routing checks pass on this layout. Its grid, drop, DRC, LVS and simulation checks last ran on the earlier layout, without port buffers.
 - The static drop above is an early reading, not sign-off's.
 - The peak search and the warp are not held to their planned parts of the floorplan.

@@ -17,8 +17,9 @@ foreach pin [all_registers -clock axi_clk -clock_pins] {
 }
 set crossing [crossing_registers]
 foreach name $crossing { dict lappend eco_groups crossing [get_pins $name/CLK] }
-# The pass counter and step, the weight count and the fit's status flops.
-set pass_end_pattern {^u_fit_solver\.(pass|step|inliers|u_normal\.count)\[|^u_fit_solver\.(running|first_pass|fit_done|fit_busy)\$}
+# The pass counter and step, the weight count and sum, and the fit's status
+# flops.
+set pass_end_pattern {^u_fit_solver\.(pass|step|inliers|u_normal\.count|u_normal\.sum_w)\[|^u_fit_solver\.(running|first_pass|fit_done|fit_busy)\$}
 foreach cell [all_registers -clock clk -cells] {
   set name [get_full_name $cell]
   if {[regexp $pass_end_pattern $name]} { dict lappend eco_groups pass_end [get_pins $name/CLK] }
@@ -138,9 +139,10 @@ puts [format "BALANCE axi_clk behind clk at the crossings on placement estimates
 
 # TIMING REPAIR
 # Port budgets now follow the tree. Hold keeps 0.1 ns in hand, which the
-# SRAM inputs need once the wires are extracted.
+# SRAM inputs need once the wires are extracted. Repair sees both modes from
+# here on.
 set ::clock_tree_built 1
-read_mode func
+read_modes
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 read_db $build/route.odb
 set ::clock_tree_built 1
-read_mode func
+read_modes
 set block [ord::get_db_block]
 
 # FILL

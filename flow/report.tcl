@@ -64,6 +64,17 @@ foreach corner {slow fast} {
   set hold_$corner [format %.3f [sta::worst_slack -min -scene $corner]]
 }
 
+# ELECTRICAL LIMITS
+# Slew, capacitance and fanout against the limits of Liberty and the SDC, at
+# both corners. On the routed design any miss fails the flow.
+set limit_misses 0
+foreach corner {slow fast} {
+  report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators -digits 3 > $prefix.limits_$corner.txt
+  set file [open $prefix.limits_$corner.txt]
+  incr limit_misses [regexp -all {\(VIOLATED\)} [read $file]]
+  close $file
+}
+
 # STATIC DROP
 # An early reading at the slow corner with the default activity, fed over the
 # whole length of the TopMetal1 straps.
@@ -194,6 +205,7 @@ puts $file "total_negative_slack_ns $total"
 puts $file "worst_hold_slack_slow_ns $hold_slow"
 puts $file "worst_hold_slack_fast_ns $hold_fast"
 puts $file "congested_gcells $congested"
+puts $file "limit_violations $limit_misses"
 if {$stage eq "final" && $mode eq "func"} {
   puts $file "router_violations $violations"
   puts $file "antenna_violations $antennas"
@@ -206,7 +218,8 @@ close $file
 # On the routed design, a negative slack or a router violation fails the
 # flow unless signoff/pending lists it, by a row NAME:CHECK or
 # NAME:CHECK:ITEM as sign-off names its items. An unrouted net, an antenna
-# violation or a constraint gap always fails.
+# violation, a slew, capacitance or fanout violation and a constraint gap
+# always fail.
 set pending {}
 if {$stage eq "final" && [file exists signoff/pending]} {
   set file [open signoff/pending]
@@ -234,6 +247,7 @@ if {$stage eq "final"} {
   }
   if {$violations && ![listed routing rules/*]} { lappend failures "$violations router violations, see $prefix.drc.rpt" }
   if {$antennas} { lappend failures "$antennas antenna violations, see $prefix.antenna.rpt" }
+  if {$limit_misses} { lappend failures "$limit_misses slew, capacitance or fanout violations, see $prefix.limits_*.txt" }
   if {$unrouted} { lappend failures "$unrouted unrouted nets, see $prefix.unrouted.txt" }
 }
 if {[llength $failures]} { error "report: [join $failures {; }]" }

@@ -8,11 +8,12 @@ set ::clock_tree_built 0
 
 # CORNERS
 # Setup is closed at the slow corner, hold at both.
+set corner_libraries(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram}_slow_1p08V_125C.lib]
+set corner_libraries(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram}_fast_1p32V_m55C.lib]
 define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $sram_dir/lib/${sram}_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
+foreach corner {slow fast} {
+  foreach library $corner_libraries($corner) { read_liberty -corner $corner $library }
+}
 
 # CELLS
 # Clock gates and lockup latches are placed by hand, never by repair. The
@@ -35,8 +36,32 @@ if {[info exists ::env(PNR_SETUP)]} { source $::env(PNR_SETUP) }
 # Metal1 serves only pin access. TopMetal2 belongs to the chip.
 proc read_mode {mode} {
   read_sdc constraints/$mode.sdc
+  read_wires
+}
+
+proc read_wires {} {
   source $::platform/setRC.tcl
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+}
+
+# BOTH MODES
+# Placement and timing repair see scan shift beside functional operation.
+# func holds scan_en at 0, so alone it gives the scan enable tree no slew or
+# load to repair, and setup repair sizes that tree down as idle logic. shift
+# gets scenes of its own at both corners, and func keeps the names slow and
+# fast. After the clock tree both modes are read again, so that their port
+# budgets follow it.
+proc read_modes {} {
+  read_sdc -mode func constraints/func.sdc
+  if {[sta::find_scene shift_slow] eq "NULL"} {
+    set_mode shift
+    foreach corner {slow fast} {
+      define_scene shift_$corner -mode shift -liberty $::corner_libraries($corner)
+    }
+    set_mode func
+  }
+  read_sdc -mode shift constraints/shift.sdc
+  read_wires
 }
 
 # SUPPLIES
