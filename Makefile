@@ -20,7 +20,7 @@ include tools/flow.mk
 
 all: flow
 
-flow: place check cts route gds pictures
+flow: place check cts route gds pictures equiv
 
 # A stage runs again when the content of its inputs or its command changes.
 # Each hash file is rewritten only then, so dates of a fresh checkout do not
@@ -74,10 +74,10 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.hash
 place: $(BUILD)/place.odb $(BUILD)/place_func.summary.txt $(BUILD)/place_shift.summary.txt
 
 $(BUILD)/place.hash: $(BUILD)/pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON),$(call pnr_command,flow/place.tcl) $(PNR_VERSION))
+	$(call stamp,$< flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON),$(place_command) $(PNR_VERSION))
 
 $(BUILD)/place.odb: $(BUILD)/place.hash
-	$(call run,place,$(call pnr_command,flow/place.tcl))
+	$(call run,place,$(place_command))
 
 $(BUILD)/place_%.hash: $(BUILD)/place.odb FORCE
 	$(call stamp,$< flow/report.tcl $(FLOW_COMMON) $(PNR_SETUP),$(call pnr_report_command,flow/report.tcl) $(PNR_VERSION))
@@ -160,3 +160,37 @@ $(BUILD)/floorplan_check.txt: $(BUILD)/floorplan_check.hash
 
 test:
 	$(PYTHON) -m pytest -q tests/floorplan
+
+# EQUIVALENCE
+include tools/equiv.mk
+
+# LANDING CHECKS AND SIGN-OFF
+# ci is the project's test command. Each step runs even after another fails,
+# and the run ends with a count of passed and failed steps.
+SIGNOFF_CONFIG := signoff/cherkasy_reg.toml
+CI_DIR := build/ci
+
+.PHONY: ci signoff unit
+
+unit:
+	$(MAKE) -f tests/unit/match/Makefile
+	$(MAKE) -f tests/unit/fit/Makefile
+	$(MAKE) -f tests/unit/warp/Makefile
+	$(MAKE) -f tests/unit/core/Makefile
+
+ci:
+	scripts/run_steps.sh $(CI_DIR)/logs \
+	  'model_and_script_tests|$(PYTHON) -m pytest -q model tests/floorplan tests/checks' \
+	  'unit_benches|$(MAKE) unit' \
+	  'function_signoff|signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_DIR)/function' \
+	  'flow_to_gds_and_equivalence|$(MAKE) flow' \
+	  'equivalence_fault_test|$(PYTHON) -m pytest -q tests/equiv' \
+	  'early_signoff|signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j 6 --out $(CI_DIR)/early'
+
+# The project's own checks run even when sign-off fails, and either failure
+# fails the target.
+signoff: flow
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 6 || status=1; \
+	$(MAKE) -k -f tools/checks.mk checks CHECKS_FROM=$(BUILD) || status=1; \
+	exit $$status
