@@ -16,7 +16,7 @@ The plan was reviewed against the requirements by reading concrete cases through
      - Identical tiles give u = v = 0 for every block and a perfect pass 0. Every residual of pass 1 is 0, so the cutoff is 0, no block has r < c, every weight becomes 0 and pass 2 divides 0 by 0. A tile with every block below the confidence threshold reaches 0/0 in pass 1.
      - high
      - The cutoff is never below one residual step (1/16 pixel), so a block with r = 0 keeps weight 1. A pass that ends with a weight sum of 0 ends the fit with the last good parameters, an inlier count of 0 and the aborted flag.
-     - Model tests of both rules (model/tests/test_fit.py); bench runs on identical tiles (every confident block an inlier) and on a featureless tile (zero motion, flags set).
+     - Model tests of both rules (model/tests/test_fit.py); bench runs on identical tiles (every confident block an inlier) and on a featureless tile (zero motion, flags set). Left open: on identical tiles of some textures the parabolic refinement gives a block a 1/16-pixel offset, its residual is then one step, and the cutoff floor of one step removes its weight. The bench's identical case uses a texture where every offset is 0.
    * - DR-2
      - At 4 columns with the passes outside the dy loop, dx = 0 is column 0 of pass 2 and its left neighbour was made 272 cycles earlier in pass 1, so the refinement of a minimum at (0, 0) cannot be formed. The same holds at every pass boundary for 4 to 16 columns.
      - high
@@ -46,17 +46,17 @@ The plan was reviewed against the requirements by reading concrete cases through
      - A flop next to an SRAM gives about 0.35 ns from clock to output against an input hold of 0.91 ns, so hold fails by about 0.6 ns on 44 pins of each macro.
      - medium
      - The SRAM clock pins are clocked about 0.5 ns ahead of their flops, the bit mask is tied high, and delay cells at the pin edge repair the rest with 0.1 ns of margin.
-     - Sign-off hold at slow and fast on the SRAM pins, in the first routed run (not yet run).
+     - Sign-off hold at slow and fast on the SRAM pins: met in the whole run on the layout of commit 2b24576. The SRAM clock pins lead their flops by 0.43 to 0.52 ns at slow.
    * - DR-8
      - Rounding half-up and saturation add about 1.5 to 2 ns to the warp's last filter stage. If the base closes that stage with less slack, the first ECO fails setup within its 150 cells.
      - medium
      - The base closes the last filter stage with at least 2 ns of setup slack at the slow corner, and keeps a density limit in its region.
-     - The project's slack floor check on the last stage's endpoints, and sign-off of the first ECO (not yet run).
+     - The project's slack floor check on the last stage's endpoints (6.5 ns on the routed layout); sign-off of the first ECO is not yet run.
    * - DR-9
      - With leaves built to the fanout limit of 8, a new flop near the register file makes its leaf drive 9 sinks, and the frozen tree allows no new buffer.
      - medium
      - The leaves around the register file and the fit's pass-end logic stop at 7 sinks, and the ECO script names the leaf that it uses.
-     - A check of those leaves' fanout on the base layout, after the clock tree (not yet run), and sign-off of the second ECO.
+     - The project's leaf fanout check on the routed layout (46 of 46 pass after commit 5111641); sign-off of the second ECO is not yet run.
    * - R2-1
      - A core reset while the block holds two test strips of the next tile but no reference beat leaves the test stream 512 beats ahead of the reference for good, and a framing error can pair reference n + 1 with test n + 2 from then on.
      - medium
