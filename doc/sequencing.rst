@@ -204,7 +204,7 @@ Clock gating
 
 The sequencer drives one enable flop for each gated unit. The flops are set by the core reset, so that every unit is clocked through its reset, including the flops that take their reset through D. Each gate has scan_en on its test enable.
 
-The enable flops are set at the edge at which the core enters reset, so a unit whose clock was off sees its first clock edge of the reset one cycle later. Its flops that take sync_rst_n through D then clear one edge after its other flops. This is harmless: wrp_tvalid and rec_tvalid are already low whenever the warp clock is off, and the fit's results are read only at warp_start, which the reset holds low.
+The top holds each gate open while sync_rst_n is low, ahead of the sequencer's enable flops, so a unit whose clock was off, or whose enable is still unknown at power-up, sees the reset edge together with the rest of the domain. Its flops that take sync_rst_n through D then clear at the same edge as its other flops.
 
 .. list-table::
    :header-rows: 1
