@@ -14,6 +14,7 @@ run: $(BUILD)/obj/Vfit_solver_tb
 	$(BUILD)/obj/Vfit_solver_tb
 
 $(BUILD)/obj/Vfit_solver_tb: $(RTL) $(BENCH)
+	mkdir -p $(BUILD)/obj
 	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
 		--top-module fit_solver_tb -Mdir $(BUILD)/obj -j 4 $(BENCH) $(RTL)
 
