@@ -13,3 +13,4 @@ Each row is a run that decided something. WNS and TNS are setup in func at the s
    r03-first-clock-tree
    r05-route-balanced
    r07-netlist-checks
+   r08-first-whole-signoff

@@ -6,3 +6,6 @@ r04-first-route,eb4d282 (earlier settings),detailed route,1.063,0.000,0.064,0.02
 r05-route-balanced,eb4d282,detailed route,0.998,0.000,0.107,0.015,1 edge,0,2861689,axi_clk balanced on a trial global route
 r06-release-flow,2b24576,GDS,0.998,0.000,0.107,0.015,1 edge,0,2861689,clean build in 2 min 14 s on 6 threads; input of the first whole sign-off run
 r07-mutants-on-netlist,2b24576,mutation check,,,,,,,,29 of 30 and 15 of 20 mutants caught after the part-select fix
+r08-first-whole-signoff,2b24576,sign-off,1.000,0.000,0.143,0.026,1 edge,0,2861689,20 checks passed; electrical and structure failed; function checks errored on vector files changed during the run
+r09-electrical-fixes,5111641,sign-off slack and electrical,1.056,0.000,0.195,0.080,4 edges,0,2863922,electrical 19 of 19 and slack 36 of 36 after repair under both modes and port buffers
+r10-function-rerun,bbb89dd,sign-off function and power,,,,,,,,bench 11 runs; coverage; gatesim 22 of 22; power 125.9 mW; ir 0.065%; structure and goals pass
