@@ -79,5 +79,13 @@ figure = "bench_tile_cycles"
 max = 40000
 
 [[goal]]
-figure = "bench_max_fit_cycles"
+figure = "bench_fit_cycles"
 max = 900
+
+# OUTLINE
+# Fixed at RTL freeze: 4528.80 x 1130.22 um, 5,118,540 um2, at 55% starting
+# utilization. One site or one row more or less falls outside the window.
+[[goal]]
+figure = "die_area_um2"
+min = 5118200
+max = 5118900
