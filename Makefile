@@ -20,7 +20,7 @@ include tools/flow.mk
 
 all: flow
 
-flow: place check cts route gds pictures equiv
+flow: place check cts route $(BUILD)/port_buffers_final.txt gds pictures equiv
 
 # A stage runs again when the content of its inputs or its command changes.
 # Each hash file is rewritten only then, so dates of a fresh checkout do not
@@ -88,7 +88,7 @@ $(BUILD)/place_%.summary.txt: $(BUILD)/place_%.hash
 # CLOCK TREE AND ITS TIMING
 cts: $(BUILD)/cts.odb $(BUILD)/cts_func.summary.txt $(BUILD)/cts_shift.summary.txt
 
-$(BUILD)/cts.hash: $(BUILD)/place.odb FORCE
+$(BUILD)/cts.hash: $(BUILD)/place.odb $(BUILD)/port_buffers_place.txt FORCE
 	$(call stamp,$< flow/cts.tcl $(FLOW_COMMON),$(cts_command) $(PNR_VERSION))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
@@ -105,13 +105,13 @@ $(BUILD)/cts_%.summary.txt: $(BUILD)/cts_%.hash
 # signoff/pending does not list, and on an unrouted net.
 route: $(BUILD)/final.odb $(BUILD)/final_func.summary.txt $(BUILD)/final_shift.summary.txt
 
-$(BUILD)/route.hash: $(BUILD)/cts.odb FORCE
+$(BUILD)/route.hash: $(BUILD)/cts.odb $(BUILD)/port_buffers_cts.txt FORCE
 	$(call stamp,$< flow/route.tcl $(FLOW_COMMON),$(route_command) $(PNR_VERSION))
 
 $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(call run,route,$(route_command))
 
-$(BUILD)/final.hash: $(BUILD)/route.odb FORCE
+$(BUILD)/final.hash: $(BUILD)/route.odb $(BUILD)/port_buffers_route.txt FORCE
 	$(call stamp,$< flow/fill.tcl $(FLOW_COMMON),$(fill_command) $(PNR_VERSION))
 
 $(BUILD)/final.odb: $(BUILD)/final.hash
@@ -175,6 +175,17 @@ $(BUILD)/floorplan_check.hash: $(BUILD)/place.odb FORCE
 $(BUILD)/floorplan_check.txt: $(BUILD)/floorplan_check.hash
 	@echo "check: scripts/check_floorplan.py"
 	@$(PYTHON) scripts/check_floorplan.py --build $(BUILD) > $@.new 2> $(BUILD)/floorplan_check.log || { grep -v '^PASS' $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -n 1 $@
+
+# Every switching port meets only its own buffer, after each stage that may
+# change the netlist. The next stage waits for the check.
+$(BUILD)/port_buffers_%.hash: $(BUILD)/%.odb FORCE
+	$(call stamp,$(BUILD)/$*.def scripts/check_port_buffers.py,$(PYTHON) scripts/check_port_buffers.py)
+
+$(BUILD)/port_buffers_%.txt: $(BUILD)/port_buffers_%.hash
+	@echo "check: scripts/check_port_buffers.py on $*.def"
+	@$(PYTHON) scripts/check_port_buffers.py --def $(BUILD)/$*.def > $@.new || { grep -v '^PASS' $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -n 1 $@
 

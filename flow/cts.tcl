@@ -164,3 +164,4 @@ foreach record $eco_leaves {
 close $file
 
 write_db $build/cts.odb
+write_def $build/cts.def

@@ -3,6 +3,18 @@ read_db $build/pdn.odb
 read_modes
 set block [ord::get_db_block]
 
+# ECO ROOM
+# The warp filter's last stage and the output stage behind it are held in
+# the room above the south gap, where the first ECO adds its logic and the
+# warped pixels leave the block.
+set room_group [odb::dbGroup_create [$block findRegion density_eco] eco_room]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_warp_engine\.u_filter\.(result|vertical_)} $name] || [string match u_warp_engine.u_output.* $name]} {
+    $room_group addInst $inst
+  }
+}
+
 # FIRST PLACEMENT
 # Wire length alone, to give the scan chains their order.
 set density 0.62
@@ -25,8 +37,7 @@ with_density_limits { global_placement -timing_driven -incremental -density $den
 # Every port that switches meets a buffer of its own, so that the outside
 # sees one known load. buffer_ports leaves some inputs out, those under case
 # analysis among them, so an input that still meets anything but one buffer
-# gets one by insert_buffer. That one is kept under dont_touch, as repair may
-# take out a buffer put in by hand. Clock ports have their tree. The buffers
+# gets one by insert_buffer. Clock ports have their tree. The buffers
 # go in after the timed placement: put in before it, they changed it enough
 # to add five global-route edges over their kept share at the south-east
 # corner of S0.
@@ -39,14 +50,32 @@ foreach port [get_ports * -filter "direction == input"] {
   set loads [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
   if {![llength $loads] || ([llength $loads] == 1 && [string match sg13g2_buf_* $loads])} continue
   set label [regsub -all {\W} $name _]
-  set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
-    -buffer_name ${label}_buffer -net_name ${label}_buffered]
-  set_dont_touch $buffer
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+    -buffer_name ${label}_buffer -net_name ${label}_buffered
 }
 
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# PORT BUFFERS HELD
+# From here on no stage may resize, move off or rewire a port's buffer, nor
+# change its two nets, since a repair after placement once put the axi_clk
+# reset synchronizer on the axi_rst_n port net beside the buffer. The trees
+# that repair built behind the buffers stay free.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getSigType] ne "SIGNAL" || [$port getName] in $clock_ports || $net eq "NULL"} continue
+  set cells [$net getITerms]
+  if {[llength $cells] != 1} continue
+  set buffer [[lindex $cells 0] getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+  $buffer setDoNotTouch 1
+  foreach pin [$buffer getITerms] {
+    if {[$pin getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL"} { [$pin getNet] setDoNotTouch 1 }
+  }
+}
+
 check_placement
 check_supplies
 

@@ -33,3 +33,4 @@ check_placement
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $build/route_drc.rpt
 
 write_db $build/route.odb
+write_def $build/route.def
