@@ -26,42 +26,32 @@ puts $out "stage $stage"
 puts $out "parasitics $parasitics"
 puts $out "clocks [expr {$tree ? "propagated" : "ideal"}]"
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
 # LAST FILTER STAGE
 # The result register of the warp filter's truncation stage. Its data pins
 # are the endpoints that keep the setup slack for the first ECO.
-set result_flops {}
 foreach cell [get_cells -quiet u_warp_engine.u_filter.result*] {
   if {![regexp {^u_warp_engine\.u_filter\.result\[[0-9]+\]} [get_full_name $cell]]} continue
   if {![string match sg13g2_sdf* [get_property [get_property $cell liberty_cell] name]]} continue
-  lappend result_flops [get_full_name $cell]
   set pin [$cell find_pin D]
   set ends [find_timing_paths -to $pin -path_delay max -scenes slow -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $ends]} {
-    puts $out "floor [get_full_name $pin] [format %.4f [get_property [lindex $ends 0] slack]]"
-  } else {
-    puts $out "floor [get_full_name $pin] unconstrained"
-  }
+  set slack [expr {[llength $ends] ? [format %.4f [get_property [lindex $ends 0] slack]] : "unconstrained"}]
+  set box [[$block findInst [get_full_name $cell]] getBBox]
+  puts $out [format "floor %s %s %.2f %.2f" [get_full_name $pin] $slack \
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# ROOM AROUND THE LAST STAGE
-# Standard-cell density in a window of the floorplan's ECO region size
-# (300 x 150 um), centred on the result register's flops, fill cells left out.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-if {[llength $result_flops]} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach name $result_flops {
-    set box [[$block findInst $name] getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  }
-  set room_width 300.0
-  set room_height 150.0
-  set llx [expr {$sum_x / [llength $result_flops] - $room_width / 2}]
-  set lly [expr {$sum_y / [llength $result_flops] - $room_height / 2}]
-  set urx [expr {$llx + $room_width}]
-  set ury [expr {$lly + $room_height}]
+# ECO ROOM
+# Standard-cell density in the floorplan's ECO region, fill cells left out.
+set region [$block findRegion density_eco]
+if {$region ne "NULL"} {
+  set boundary [lindex [$region getBoundaries] 0]
+  set llx [expr {[$boundary xMin] / double($dbu)}]
+  set lly [expr {[$boundary yMin] / double($dbu)}]
+  set urx [expr {[$boundary xMax] / double($dbu)}]
+  set ury [expr {[$boundary yMax] / double($dbu)}]
   set cell_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -71,7 +61,7 @@ if {[llength $result_flops]} {
     set height [expr {min([$box yMax] / double($dbu), $ury) - max([$box yMin] / double($dbu), $lly)}]
     if {$width > 0 && $height > 0} { set cell_area [expr {$cell_area + $width * $height}] }
   }
-  puts $out [format "room %.2f %.2f %.2f %.2f %.2f" [expr {100.0 * $cell_area / ($room_width * $room_height)}] $llx $lly $urx $ury]
+  puts $out [format "room %.2f %.2f %.2f %.2f %.2f" [expr {100.0 * $cell_area / (($urx - $llx) * ($ury - $lly))}] $llx $lly $urx $ury]
 }
 
 # CLOCK ARRIVALS

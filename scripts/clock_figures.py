@@ -28,7 +28,7 @@ def main():
 
     results = Results()
     try:
-        facts = read_facts(args.facts, {"stage": 1, "parasitics": 1, "clocks": 1, "floor": 2, "room": 5,
+        facts = read_facts(args.facts, {"stage": 1, "parasitics": 1, "clocks": 1, "floor": 4, "room": 5,
                                         "register": 5, "macro": 5, "near": 2, "crossing": 2})
         stage = facts["stage"][0][0] if facts["stage"] else ""
         if stage not in ("cts", "final") or facts["clocks"] != [["propagated"]]:

@@ -6,10 +6,16 @@ ROOT = Path(__file__).resolve().parents[2]
 PIN = "u_warp_engine.u_filter.result[{}]$_DFF_P_/D"
 
 
-def facts(tmp_path, slacks, stage="final", parasitics="extracted", end=True, extra="", room="42.30"):
+ROOM = "1901.28 210.00 2201.28 360.00"
+INSIDE = (2050.0, 300.0)
+
+
+def facts(tmp_path, slacks, stage="final", parasitics="extracted", end=True, extra="", room="33.70", places=None):
+    places = places or [INSIDE] * len(slacks)
     lines = [f"stage {stage}", f"parasitics {parasitics}", "clocks propagated"]
-    lines += [f"floor {PIN.format(bit)} {slack}" for bit, slack in enumerate(slacks)]
-    lines += [f"room {room} 1044.00 357.00 1344.00 507.00"] if room else []
+    lines += [f"floor {PIN.format(bit)} {slack} {x:.2f} {y:.2f}"
+              for bit, (slack, (x, y)) in enumerate(zip(slacks, places))]
+    lines += [f"room {room} {ROOM}"] if room else []
     lines += [extra] if extra else []
     lines += ["end"] if end else []
     path = tmp_path / "timing.facts"
@@ -27,7 +33,7 @@ def test_slack_above_the_floor_passes(tmp_path):
     code, out = floor(facts(tmp_path, ["2.4100"] * 8))
     assert code == 0, out
     assert "NOTE database: final, the routed database, with extracted parasitics" in out
-    assert out.rstrip().endswith("10 passed, 0 failed")
+    assert out.rstrip().endswith("18 passed, 0 failed")
 
 
 def test_slack_below_the_floor_fails(tmp_path):
@@ -70,10 +76,18 @@ def test_missing_file_fails(tmp_path):
 def test_crowded_last_stage_fails(tmp_path):
     code, out = floor(facts(tmp_path, ["2.4100"] * 8, room="61.50"))
     assert code != 0
-    assert "FAIL room: cell density 61.5%" in out
+    assert "FAIL room density: cell density 61.5%" in out
 
 
 def test_missing_room_line_fails(tmp_path):
     code, out = floor(facts(tmp_path, ["2.4100"] * 8, room=""))
     assert code != 0
     assert "room lines, not one" in out
+
+
+def test_last_stage_outside_the_room_fails(tmp_path):
+    # The result flops where the placer left them before the room was held,
+    # about 800 um west of the room.
+    code, out = floor(facts(tmp_path, ["6.6040"] * 8, places=[INSIDE] * 7 + [(1196.0, 432.0)]))
+    assert code != 0
+    assert f"FAIL room {PIN.format(7)}: flop at 1196, 432 um" in out
