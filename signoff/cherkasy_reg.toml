@@ -1,17 +1,11 @@
 include = ["signoff/cherkasy_reg.limits.toml", "signoff/$variant.toml"]
 name = "cherkasy_reg-$variant"
-design = "design.json"
 patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
 [vars]
 variant = "base"
 build = "build/cherkasy_reg"
-
-[files]
-synth = "$build/synth.v"
-def = "$build/final.def"
-gds = "$build/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

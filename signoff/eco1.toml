@@ -1,0 +1,19 @@
+design = "$build/eco1/design.json"
+
+[files]
+synth = "$build/eco1/synth.v"
+def = "$build/eco1/final.def"
+gds = "$build/eco1/final.gds"
+
+# FROZEN
+# The revision starts from the base revision's routed layout. Macros, pins,
+# outline, the clock tree and the TopMetal1 grid stay as they were.
+[frozen]
+start = "$build/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopMetal1", "TopVia1"]
+
+# ECO TARGETS
+[[goal]]
+figure = "cells_added"
+max = 150
