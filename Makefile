@@ -427,6 +427,25 @@ $(1)_equiv: $(BUILD)/$(1)/final.odb
 endef
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 
+# BAD PATCHES
+# flow/eco.tcl must stop on a patch that it cannot apply. Each case in
+# tests/eco/bad_patches is a patch (NAME.patch) on eco1's start database and
+# the message that the stage must stop with (NAME.expect). A case fails if
+# the stage passes or stops with another message.
+ECO_BAD_CASES := $(sort $(basename $(notdir $(wildcard tests/eco/bad_patches/*.patch))))
+.PHONY: eco_bad_patches
+eco_bad_patches: $(BUILD)/final.odb
+	@test -n "$(ECO_BAD_CASES)" || { echo "eco_bad_patches: no case in tests/eco/bad_patches"; exit 1; }
+	@status=0; for case in $(ECO_BAD_CASES); do \
+	  out=$(BUILD)/eco_bad/$$case; rm -rf $$out; mkdir -p $$out; \
+	  expect="$$(cat tests/eco/bad_patches/$$case.expect)" || { status=1; continue; }; \
+	  if env BUILD_DIR=$$out ECO_NAME=bad ECO_START=$(BUILD)/final.odb ECO_PATCH=tests/eco/bad_patches/$$case.patch \
+	    ECO_CHAINS=$(BUILD)/scan_chains.json ECO_LEAVES=$(BUILD)/eco_leaves.txt ECO_ROOM= ECO_OUT=$$out \
+	    $(eco_command) > $$out/eco.log 2>&1; then echo "FAIL $$case: the stage passed"; status=1; \
+	  elif grep -qF -- "$$expect" $$out/eco.log; then echo "PASS $$case: $$expect"; \
+	  else echo "FAIL $$case: the stage stopped without '$$expect' (see $$out/eco.log)"; status=1; fi; \
+	done; exit $$status
+
 
 # SPEED GRADE
 # cherkasy_reg_143 is the function of eco2 with a 7.0 ns core clock, a new
@@ -495,6 +514,7 @@ ci:
 	  'early_signoff|signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j 6 --out $(CI_DIR)/early' \
 	  'eco_model_and_warp_tests|$(MAKE) eco1_tests eco2_tests' \
 	  'eco_revisions_and_equivalence|$(MAKE) eco1 eco2' \
+	  'eco_bad_patches|$(MAKE) eco_bad_patches' \
 	  'eco1_signoff_bench_and_frozen|signoff run $(SIGNOFF_CONFIG) -D variant=eco1 --only lock,design,bench,frozen -j 6 --out $(CI_DIR)/eco1' \
 	  'eco2_signoff_bench_and_frozen|signoff run $(SIGNOFF_CONFIG) -D variant=eco2 --only lock,design,bench,frozen -j 6 --out $(CI_DIR)/eco2' \
 	  'speed_grade_flow_to_gds_and_equivalence|$(MAKE) $(GRADE)' \

@@ -370,6 +370,7 @@ flow/eco.tcl finds everything by query: instances and nets by the names in patch
 - Where a reused net passes 8 pins, its new loads and the nearest old ones move behind a new sg13g2_buf_2.
 - Every start instance is LOCKED around detailed_placement, so only new cells move, and then gets its status back.
 - The wires of every net whose pins changed are destroyed, the global route is closed, and the detailed router runs on Metal2 to Metal5. Antenna violations left after it get diodes and another detailed route. Fill and the placement and supply checks follow.
+- A patch that the edit cannot apply stops the run with a message naming the line, net, instance or master: a line it cannot read, a net that exists already or is missing, an unknown master, a new load on a port net, and a net with other than one driver. ``make eco_bad_patches`` runs one bad patch of each kind (tests/eco/bad_patches) on the base's routed database and fails if the stage passes or stops with another message. CI runs it after the ECO revisions.
 
 Results
 ~~~~~~~

@@ -1,0 +1,1 @@
+net u_warp_engine.u_filter.vertical_byte\[0\]

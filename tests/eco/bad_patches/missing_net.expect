@@ -1,0 +1,1 @@
+eco: no net eco_bad_missing

@@ -1,0 +1,2 @@
+net eco_bad_net_1
+cell eco_bad_cell_2 sg13g2_inv_1 A rec_tvalid Y eco_bad_net_1

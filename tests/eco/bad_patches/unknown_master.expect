@@ -1,0 +1,1 @@
+eco: no master sg13g2_nothing_1

@@ -1,0 +1,2 @@
+net eco_bad_net_1
+wire eco_bad_net_1 eco_bad_net_2
