@@ -492,11 +492,24 @@ compare_release:
 
 # LANDING CHECKS AND SIGN-OFF
 # ci is the project's test command. Each step runs even after another fails,
-# and the run ends with a count of passed and failed steps.
+# and the run ends with a count of passed and failed steps. The bench and
+# frozen checks of eco1, eco2 and the grade go side by side in one step, each
+# in its own log (CI_DIR/logs/bench_and_frozen_NAME.log), so that CI runs in
+# about three quarters of an hour.
 SIGNOFF_CONFIG := signoff/cherkasy_reg.toml
 CI_DIR := build/ci
+CI_BENCHES := eco1 eco2 $(GRADE)
+ci_bench_config = $(if $(filter $(GRADE),$(1)),signoff/$(GRADE).toml,$(SIGNOFF_CONFIG) -D variant=$(1))
 
-.PHONY: ci signoff unit
+.PHONY: ci signoff unit ci_benches $(CI_BENCHES:%=ci_bench_%)
+
+ci_benches: $(CI_BENCHES:%=ci_bench_%)
+
+$(CI_BENCHES:%=ci_bench_%): ci_bench_%:
+	@mkdir -p $(CI_DIR)/logs
+	@signoff run $(call ci_bench_config,$*) --only lock,design,bench,frozen -j 4 --out $(CI_DIR)/$* \
+	  > $(CI_DIR)/logs/bench_and_frozen_$*.log 2>&1 || { tail -n 25 $(CI_DIR)/logs/bench_and_frozen_$*.log; exit 1; }
+	@tail -n 1 $(CI_DIR)/logs/bench_and_frozen_$*.log
 
 unit:
 	$(MAKE) -f tests/unit/match/Makefile
@@ -508,18 +521,16 @@ ci:
 	scripts/run_steps.sh $(CI_DIR)/logs \
 	  'model_and_script_tests|$(PYTHON) -m pytest -q model tests/floorplan tests/checks tests/eco' \
 	  'unit_benches|$(MAKE) unit' \
-	  'function_signoff|signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_DIR)/function' \
+	  'function_signoff|signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 12 --out $(CI_DIR)/function' \
 	  'flow_to_gds_and_equivalence|$(MAKE) flow' \
 	  'equivalence_fault_test|$(PYTHON) -m pytest -q tests/equiv' \
 	  'early_signoff|signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j 6 --out $(CI_DIR)/early' \
 	  'eco_model_and_warp_tests|$(MAKE) eco1_tests eco2_tests' \
 	  'eco_revisions_and_equivalence|$(MAKE) eco1 eco2' \
 	  'eco_bad_patches|$(MAKE) eco_bad_patches' \
-	  'eco1_signoff_bench_and_frozen|signoff run $(SIGNOFF_CONFIG) -D variant=eco1 --only lock,design,bench,frozen -j 6 --out $(CI_DIR)/eco1' \
-	  'eco2_signoff_bench_and_frozen|signoff run $(SIGNOFF_CONFIG) -D variant=eco2 --only lock,design,bench,frozen -j 6 --out $(CI_DIR)/eco2' \
 	  'speed_grade_flow_to_gds_and_equivalence|$(MAKE) $(GRADE)' \
 	  'speed_grade_early_signoff|signoff run signoff/$(GRADE).toml --early $(GRADE_BUILD)/place.def -j 6 --out $(CI_DIR)/$(GRADE)_early' \
-	  'speed_grade_signoff_bench_and_frozen|signoff run signoff/$(GRADE).toml --only lock,design,bench,frozen -j 6 --out $(CI_DIR)/$(GRADE)'
+	  'eco1_eco2_and_speed_grade_signoff_bench_and_frozen|$(MAKE) -k -j 3 --no-print-directory ci_benches'
 
 # SIGN-OFF
 # Every revision of the 125 MHz part and the speed grade is built to GDS and
