@@ -540,11 +540,9 @@ ci:
 # run has ended. The release bars leave the kit's extra DRC rules out, and
 # each run then peaks at 20 to 25 GB of resident memory summed over its
 # processes, shared pages counted in each (r30), so two go side by side and
-# nothing else. With the extra rules a run holds over 30 GB for two hours or
-# more, so they have a target for each revision, signoff_extra_rules_NAME,
-# to run alone. With
-# --record the runs go one after the other, since each writes
-# runs/signoff.csv.
+# nothing else. The extra rules have targets of their own (below), since
+# they add about 3.5 hours a run. With --record the runs go one after the
+# other, since each writes runs/signoff.csv.
 SIGNOFF_ARGS ?= --release
 SIGNOFF_RUNS := base $(ECO_REVISIONS) $(GRADE)
 SIGNOFF_GROUPS := "base eco1" "eco2 $(GRADE)"
@@ -586,20 +584,34 @@ signoff: flow handoff $(ECO_REVISIONS) $(addprefix handoff_,$(ECO_REVISIONS)) $(
 	$(foreach run,$(SIGNOFF_RUNS),echo "checks: $(run)"; $(call own_checks,$(run)) || status=1;) \
 	exit $$status
 
-# The kit's extra DRC rules on one revision, which the release bars leave
-# out. Each run builds what it judges first.
+# The kit's extra DRC rules, which the release bars leave out, on one level
+# (signoff_extra_rules_NAME) or on all four (signoff_extra_rules), each
+# target building what it judges first. A run takes about 3.5 hours, set by
+# one single-core job of the extra rules, and peaks at 16.2 GB on 3 cores
+# (r31). Its other jobs fit beside that one on 3 cores, so more cores only
+# add memory. Two runs fit side by side and three do not (r31), so the four
+# go in two pairs, about 7 hours in all.
 EXTRA_RULES := $(addprefix signoff_extra_rules_,$(SIGNOFF_RUNS))
-.PHONY: signoff_extra_rules $(EXTRA_RULES)
+EXTRA_RULES_CORES := 3
+.PHONY: signoff_extra_rules $(EXTRA_RULES) $(addprefix extra_rules_run_,$(SIGNOFF_RUNS))
 extra_rules_needs = $(if $(filter base,$(1)),gds,$(if $(filter $(GRADE),$(1)),$(GRADE),$(1)))
 
 $(EXTRA_RULES): signoff_extra_rules_%:
 	@$(MAKE) --no-print-directory $(call extra_rules_needs,$*)
+	@$(MAKE) --no-print-directory extra_rules_run_$*
+
+# The run alone, on what is built.
+$(addprefix extra_rules_run_,$(SIGNOFF_RUNS)): extra_rules_run_%:
 	@mkdir -p build/extra_rules
 	@echo "signoff: the extra DRC rules on $*, log build/extra_rules/$*.log"
-	@$(call peak_memory,build/extra_rules/$*.memory) $(call signoff_target,$*) --only drc -j $(SIGNOFF_CORES) \
+	@$(call peak_memory,build/extra_rules/$*.memory) $(call signoff_target,$*) --only drc -j $(EXTRA_RULES_CORES) \
 	  --out build/extra_rules/$* > build/extra_rules/$*.log 2>&1; status=$$?; \
 	  tail -n 1 build/extra_rules/$*.log; cat build/extra_rules/$*.memory; exit $$status
 
-# All four, one after the other: about eight hours.
+# Everything is built in one make first, so that the runs side by side never
+# update the same stage.
 signoff_extra_rules:
-	@status=0; for run in $(SIGNOFF_RUNS); do $(MAKE) --no-print-directory signoff_extra_rules_$$run || status=1; done; exit $$status
+	@$(MAKE) --no-print-directory $(foreach run,$(SIGNOFF_RUNS),$(call extra_rules_needs,$(run)))
+	@status=0; for group in $(SIGNOFF_GROUPS); do \
+	  $(MAKE) --no-print-directory -k -j 2 $$(for run in $$group; do echo extra_rules_run_$$run; done) || status=1; \
+	done; exit $$status
