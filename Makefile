@@ -438,7 +438,8 @@ eco_bad_patches: $(BUILD)/final.odb
 	@test -n "$(ECO_BAD_CASES)" || { echo "eco_bad_patches: no case in tests/eco/bad_patches"; exit 1; }
 	@status=0; for case in $(ECO_BAD_CASES); do \
 	  out=$(BUILD)/eco_bad/$$case; rm -rf $$out; mkdir -p $$out; \
-	  expect="$$(cat tests/eco/bad_patches/$$case.expect)" || { status=1; continue; }; \
+	  expect="$$(cat tests/eco/bad_patches/$$case.expect)"; \
+	  if [ -z "$$expect" ]; then echo "FAIL $$case: no expected message in $$case.expect"; status=1; continue; fi; \
 	  if env BUILD_DIR=$$out ECO_NAME=bad ECO_START=$(BUILD)/final.odb ECO_PATCH=tests/eco/bad_patches/$$case.patch \
 	    ECO_CHAINS=$(BUILD)/scan_chains.json ECO_LEAVES=$(BUILD)/eco_leaves.txt ECO_ROOM= ECO_OUT=$$out \
 	    $(eco_command) > $$out/eco.log 2>&1; then echo "FAIL $$case: the stage passed"; status=1; \
