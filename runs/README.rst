@@ -32,3 +32,4 @@ Each row is a run that decided something. WNS and TNS are setup in func at the s
    r28-grade-layout
    r29-grade-clocks
    r30-release
+   r31-extra-rules
