@@ -500,7 +500,6 @@ compare_release:
 SIGNOFF_CONFIG := signoff/cherkasy_reg.toml
 CI_DIR := build/ci
 CI_BENCHES := eco1 eco2 $(GRADE)
-ci_bench_config = $(if $(filter $(GRADE),$(1)),signoff/$(GRADE).toml,$(SIGNOFF_CONFIG) -D variant=$(1))
 
 .PHONY: ci signoff unit ci_benches $(CI_BENCHES:%=ci_bench_%)
 
@@ -508,7 +507,7 @@ ci_benches: $(CI_BENCHES:%=ci_bench_%)
 
 $(CI_BENCHES:%=ci_bench_%): ci_bench_%:
 	@mkdir -p $(CI_DIR)/logs
-	@signoff run $(call ci_bench_config,$*) --only lock,design,bench,frozen -j 4 --out $(CI_DIR)/$* \
+	@$(call signoff_target,$*) --only lock,design,bench,frozen -j 4 --out $(CI_DIR)/$* \
 	  > $(CI_DIR)/logs/bench_and_frozen_$*.log 2>&1 || { tail -n 25 $(CI_DIR)/logs/bench_and_frozen_$*.log; exit 1; }
 	@tail -n 1 $(CI_DIR)/logs/bench_and_frozen_$*.log
 
@@ -588,7 +587,7 @@ signoff: flow handoff $(ECO_REVISIONS) $(addprefix handoff_,$(ECO_REVISIONS)) $(
 # The kit's extra DRC rules, which the release bars leave out, on one level
 # (signoff_extra_rules_NAME) or on all four (signoff_extra_rules), each
 # target building what it judges first. A run takes about 3.5 hours, set by
-# one single-core job of the extra rules, and peaks at 16.2 GB on 3 cores
+# one single-core job of the extra rules, and peaks at 16.3 GB on 3 cores
 # (r31). Its other jobs fit beside that one on 3 cores, so more cores only
 # add memory. Two runs fit side by side and three do not (r31), so the four
 # go in two pairs, about 7 hours in all.
