@@ -33,3 +33,4 @@ Each row is a run that decided something. WNS and TNS are setup in func at the s
    r29-grade-clocks
    r30-release
    r31-extra-rules
+   r32-extra-rules-eco1

@@ -59,3 +59,5 @@ eco1
 ----
 
 eco1's extra rules stay as r23 left them: the main rules and extra jobs 1 to 5 found no marker on its release layout, and job 0 has not finished on it.
+
+r32 then ran eco1's extra rules alone, and they found no marker.

@@ -30,3 +30,4 @@ r29-grade-clocks,e0af44e,clock and crossing figures on the speed grade,,,,,,,,"o
 r23-extra-rules,327eaec,the kit's extra DRC rules on eco1 (failed run),,,,,,,,"main rules and extra jobs 1 to 5 without a marker; extra job 0 ended by the kernel for lack of memory after 3 h 24 min beside the release run; peak 20.4 GB on 6 cores"
 r30-release,e0af44e,sign-off of the four levels with the release bars,0.339,0.000,0.190,0.060,0,0,2857138,"release 1.1 (slack and area columns are the grade's): SIGNOFF PASS on base (30 checks), eco1 (31), eco2 (31) and cherkasy_reg_143 (31) from one make signoff on a clean checkout in 3 h 18 min, peaks 20.0 to 25.0 GB a run; the 1.0 netlists and DEFs equal r22's byte for byte; own checks pass on all four layouts"
 r31-extra-rules,78ecbd3,"the kit's extra DRC rules on the base, eco2 and the grade",,,,,,0,,"862 rules with no marker on the released base, eco2 and grade layouts, 3.5 h and 16.2 GB a run on 3 cores; eco1 ended by hand at the start (four runs would not fit), and a guard ended the grade's first run when three ran side by side"
+r32-extra-rules-eco1,a5d5dc7,the kit's extra DRC rules on eco1,,,,,,0,,"862 rules with no marker on eco1's release layout, run alone in 3 h 34 min and 16.2 GB on 3 cores; job 0 finished in 12,386 s, so every level that ships is judged on the extra rules"
