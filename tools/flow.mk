@@ -39,6 +39,8 @@ fill_command = $(call pnr_stage_command,flow/fill.tcl,placement clocked routed a
 tree_report_command = $(call pnr_stage_command,flow/report.tcl,clocked,STA-9764$(comma)DRT-9890)
 # An ECO on the routed database ends on the same checks as fill.
 eco_command = $(call pnr_stage_command,flow/eco.tcl,placement clocked routed antennas limits,DRT-9890)
+# Spare insertion on a routed database ends on the same checks.
+spares_command = $(call pnr_stage_command,flow/spares.tcl,placement clocked routed antennas limits,DRT-9890)
 
 # HAND-OFF VIEWS
 # VIEWS=layout writes the netlists, the abstract, the SPEF and the SDC files,
