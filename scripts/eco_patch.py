@@ -405,19 +405,23 @@ def pin_base(pin):
 class Design:
     """A netlist with its cells' kinds, each net's driver and loads, and random signatures."""
 
-    def __init__(self, netlist, library, words, held=None):
+    def __init__(self, netlist, library, words, held=None, sources=(), rare=None):
         self.held = held or {}
         self.netlist = netlist
         self.library = library
         self.words = words
-        self.ones = np.full(words, np.uint64(0xFFFFFFFFFFFFFFFF), dtype=np.uint64)
-        self.zeros = np.zeros(words, dtype=np.uint64)
+        self.rare = rare
+        total = words + (rare.words if rare else 0)
+        self.ones = np.full(total, np.uint64(0xFFFFFFFFFFFFFFFF), dtype=np.uint64)
+        self.zeros = np.zeros(total, dtype=np.uint64)
         self.kind = {}
         self.driver = {}
         self.loads = defaultdict(list)
         self.registers = {}
         for name, (master, pins) in netlist.instances.items():
             kind = library.kind(master)
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in sources):
+                kind = "source"
             self.kind[name] = kind
             info = library.cells[master]["pins"]
             for pin, net in pins.items():
@@ -442,7 +446,49 @@ class Design:
 
     def source(self, key):
         seed = int.from_bytes(hashlib.blake2b(key.encode(), digest_size=8).digest(), "little")
-        return np.random.default_rng(seed).integers(0, 2**64, self.words, dtype=np.uint64, endpoint=False)
+        value = np.random.default_rng(seed).integers(0, 2**64, self.words, dtype=np.uint64, endpoint=False)
+        if self.rare:
+            value = np.concatenate([value, self.rare.source(key, value)])
+        return value
+
+    def source_key(self, net):
+        """The key of the random source behind a net that is no gate's output."""
+        driver = self.driver.get(net)
+        if driver is None:
+            return f"undriven:{net}"
+        name, pin = driver
+        if name == "port":
+            return None if net in self.held else f"port:{net}"
+        kind = self.kind[name]
+        if kind == "register":
+            return f"register:{name}"
+        if kind == "blackbox":
+            return f"output:{name}/{pin}"
+        if kind == "source":
+            return f"cell:{name}/{pin}"
+        return None
+
+    def support(self, net):
+        """The source keys that a net's value depends on."""
+        keys = set()
+        seen = set()
+        work = [net]
+        while work:
+            current = work.pop()
+            if isinstance(current, tuple) or current in seen:
+                continue
+            seen.add(current)
+            key = self.source_key(current)
+            if key is not None:
+                keys.add(key)
+                continue
+            driver = self.driver.get(current)
+            if driver is None or driver[0] == "port":
+                continue
+            master, pins = self.netlist.instances[driver[0]]
+            names, _, _ = self.library.function(master, driver[1])
+            work += [pins[p] for p in names if p in pins]
+        return keys
 
     def value(self, net):
         if isinstance(net, tuple):
@@ -485,6 +531,12 @@ class Design:
                 continue
             if kind == "blackbox":
                 self.values[current] = self.source(f"output:{name}/{pin}")
+                stack.pop()
+                continue
+            # A source cell's output is a value of its own, the same in both
+            # netlists, so that its loads can move between such cells.
+            if kind == "source":
+                self.values[current] = self.source(f"cell:{name}/{pin}")
                 stack.pop()
                 continue
             names, evaluate, text = self.library.function(master, pin)
@@ -550,6 +602,60 @@ def data_pins(design, name):
     return result
 
 
+# RARE CHANGES
+# A change behind a rare decode (a pass-end event, say) shows in a few of the
+# random vectors at one register and in none at another register that reads
+# the same decode. Further vectors repeat the values of the sources behind
+# such a change where it shows, with every other source random, so that
+# both registers are seen to change and matched with care.
+
+class RareVectors:
+    def __init__(self, words, keys):
+        self.words = words
+        self.keys = keys
+
+    def source(self, key, base):
+        seed = int.from_bytes(hashlib.blake2b(f"rare:{key}".encode(), digest_size=8).digest(), "little")
+        value = np.random.default_rng(seed).integers(0, 2**64, self.words, dtype=np.uint64, endpoint=False)
+        slots = self.keys.get(key)
+        if slots is None:
+            return value
+        bits = np.unpackbits(value.view(np.uint8), bitorder="little")
+        known = np.unpackbits(base.view(np.uint8), bitorder="little")
+        for where, positions in slots:
+            bits[where] = known[positions]
+        return np.packbits(bits, bitorder="little").view(np.uint64)
+
+
+def rare_vectors(old, new, words, limit):
+    """Further vectors for the paired register pins whose change shows in fewer than limit vectors, or None."""
+    changes = []
+    for name, kind in sorted(new.kind.items()):
+        if kind not in ("register", "blackbox") or old.kind.get(name) != kind:
+            continue
+        old_pins = old.netlist.instances[name][1]
+        new_pins = new.netlist.instances[name][1]
+        for pin in data_pins(new, name):
+            if pin not in old_pins:
+                continue
+            difference = np.unpackbits((old.value(old_pins[pin]) ^ new.value(new_pins[pin])).view(np.uint8), bitorder="little")
+            positions = np.flatnonzero(difference)
+            if 0 < len(positions) < limit:
+                changes.append((new_pins[pin], positions))
+    if not changes:
+        return None, 0
+    generator = np.random.default_rng(1)
+    count = 64 * words
+    owner = np.arange(count) % len(changes)
+    keys = defaultdict(list)
+    for index, (net, positions) in enumerate(changes):
+        where = np.flatnonzero(owner == index)
+        picked = positions[generator.integers(0, len(positions), len(where))]
+        for key in new.support(net):
+            keys[key].append((where, picked))
+    return RareVectors(words, keys), len(changes)
+
+
 # PATCH
 
 class Patcher:
@@ -571,7 +677,9 @@ class Patcher:
         self.extra_loads = defaultdict(int)
         self.inverted = {}
         self.counter = 0
+        self.rewired = 0
         self.table = {}
+        self.table_key = {}
         self.complement = {}
         full = old.ones.tobytes()
         empty = old.zeros.tobytes()
@@ -582,6 +690,7 @@ class Patcher:
             if signature in (full, empty):
                 continue
             self.table.setdefault(signature, []).append(net)
+            self.table_key[net] = signature
         for signature, nets in self.table.items():
             nets.sort(key=lambda net: self.preference(net))
 
@@ -827,8 +936,29 @@ class Patcher:
         if set(self.new.netlist.inputs) != set(self.old.netlist.inputs):
             raise PatchError("patch: the input ports differ")
 
-        # CONES
+        # SOURCE REWIRES
+        # Where moving one gate input of the layout from a source cell to
+        # another gives the new value, the patch moves that input alone.
         removed_loads = defaultdict(int)
+        remaining = []
+        differing = {(name, pin) for name, pin, old_net, new_net in changed
+                     if not np.array_equal(self.old.value(old_net), self.new.value(new_net))}
+        for name, pin, old_net, new_net in changed:
+            if (name, pin) in differing and np.array_equal(self.old.value(old_net), self.new.value(new_net)):
+                continue
+            rewire = self.source_rewire(old_net, self.new.value(new_net))
+            if rewire is None:
+                remaining.append((name, pin, old_net, new_net))
+                continue
+            gate, gate_pin, before, after = rewire
+            self.lines.append(f"connect {gate} {gate_pin} {after}")
+            removed_loads[before] += 1
+            self.extra_loads[after] += 1
+            self.rewired += 1
+            report.append(f"changed {name}/{pin} by moving {gate}/{gate_pin} from {before} to {after}")
+        changed = remaining
+
+        # CONES
         for name, pin, old_net, new_net in changed:
             target = self.resolve(new_net)
             self.lines.append(f"connect {name} {pin} {target}")
@@ -911,8 +1041,138 @@ class Patcher:
             "inverted_nets": self.reuse_count["complement"],
             "rare_nets_copied": self.weak,
             "deleted_cells": len(deleted),
+            "source_rewires": self.rewired,
         }
         return report
+
+    def source_rewire(self, net, wanted, depth=12):
+        """A gate input of the layout that, moved to another source cell's net, gives the wanted value at net.
+
+        The move is applied to the layout's netlist, and is taken only where
+        every paired register and macro that the gate reaches gets the new
+        netlist's value.
+        """
+        sources = sorted(n for n, (name, _) in self.old.driver.items() if name != "port" and self.old.kind[name] == "source")
+        if not sources:
+            return None
+        cone = []
+        seen = set()
+        frontier = [net]
+        for _ in range(depth):
+            following = []
+            for current in frontier:
+                if isinstance(current, tuple) or current in seen:
+                    continue
+                seen.add(current)
+                driver = self.old.driver.get(current)
+                if driver is None or driver[0] == "port" or self.old.kind[driver[0]] != "comb":
+                    continue
+                cone.append(driver[0])
+                master, pins = self.old.netlist.instances[driver[0]]
+                following += [pins[p] for p in self.old.library.inputs(master) if p in pins]
+            frontier = following
+        for gate in cone:
+            master, pins = self.old.netlist.instances[gate]
+            for gate_pin in self.old.library.inputs(master):
+                before = pins.get(gate_pin)
+                if before not in sources:
+                    continue
+                for after in sources:
+                    if after == before:
+                        continue
+                    pins[gate_pin] = after
+                    self.old.values = {}
+                    if np.array_equal(self.old.value(net), wanted) and self.readers_agree(gate):
+                        self.refresh_table(gate)
+                        return gate, gate_pin, before, after
+                    pins[gate_pin] = before
+                    self.old.values = {}
+        return None
+
+    def refresh_table(self, gate):
+        """The table takes the values that a rewired gate and the logic behind it now carry."""
+        master, pins = self.old.netlist.instances[gate]
+        work = [pins[p] for p in self.old.library.outputs(master) if p in pins]
+        stale = set()
+        while work:
+            net = work.pop()
+            if isinstance(net, tuple) or net in stale:
+                continue
+            stale.add(net)
+            for name, pin in self.old.loads.get(net, []):
+                if name != "port" and self.old.kind[name] == "comb":
+                    master, pins = self.old.netlist.instances[name]
+                    work += [pins[p] for p in self.old.library.outputs(master) if p in pins]
+        full = self.old.ones.tobytes()
+        empty = self.old.zeros.tobytes()
+        for net in stale:
+            signature = self.table_key.pop(net, None)
+            if signature is not None:
+                self.table[signature].remove(net)
+            signature = self.old.value(net).tobytes()
+            if signature in (full, empty) or self.is_clock(self.old, net):
+                continue
+            nets = self.table.setdefault(signature, [])
+            nets.append(net)
+            nets.sort(key=lambda item: self.preference(item))
+            self.table_key[net] = signature
+
+    def readers_agree(self, gate):
+        """Every paired register and macro input that the gate reaches has the new netlist's value."""
+        master, pins = self.old.netlist.instances[gate]
+        work = [pins[p] for p in self.old.library.outputs(master) if p in pins]
+        reached = set(work)
+        while work:
+            net = work.pop()
+            for name, pin in self.old.loads.get(net, []):
+                if name == "port":
+                    if not np.array_equal(self.old.value(net), self.new.value(net)):
+                        return False
+                    continue
+                kind = self.old.kind[name]
+                if kind == "comb":
+                    master, pins = self.old.netlist.instances[name]
+                    for output in self.old.library.outputs(master):
+                        target = pins.get(output)
+                        if target is not None and not isinstance(target, tuple) and target not in reached:
+                            reached.add(target)
+                            work.append(target)
+                elif kind in ("register", "blackbox"):
+                    if name not in self.new.netlist.instances:
+                        return False
+                    new_net = self.new.netlist.instances[name][1].get(pin)
+                    if new_net is None or not np.array_equal(self.old.value(net), self.new.value(new_net)):
+                        return False
+        return True
+
+
+def pair_renamed_registers(layout, synthesis, library):
+    """Gives a register of the new netlist the layout's name where only the kind suffix differs.
+
+    Synthesis names a register by its RTL name and the kind of flop that it
+    inferred (row_x[0]$_SDFFE_PP0P_), and a change elsewhere can alter the
+    kind alone. Such a register keeps the layout's name, so that the two are
+    compared as one.
+    """
+    def registers(netlist):
+        return {name for name, (master, _) in netlist.instances.items() if library.kind(master) == "register"}
+
+    old = registers(layout)
+    new = registers(synthesis)
+    lonely_old = defaultdict(list)
+    for name in old - new:
+        lonely_old[name.split("$")[0]].append(name)
+    lonely_new = defaultdict(list)
+    for name in new - old:
+        lonely_new[name.split("$")[0]].append(name)
+    lines = []
+    for base, names in sorted(lonely_new.items()):
+        if len(names) != 1 or len(lonely_old.get(base, [])) != 1:
+            continue
+        target = lonely_old[base][0]
+        synthesis.instances[target] = synthesis.instances.pop(names[0])
+        lines.append(f"renamed {names[0]} to {target}")
+    return lines
 
 
 def main(argv=None):
@@ -929,6 +1189,10 @@ def main(argv=None):
     parser.add_argument("--max-fanout", type=int, default=8, help="loads of a reused net, where the gate can be copied instead")
     parser.add_argument("--min-activity", type=int, default=64,
                         help="vectors that must set and clear a net before it is matched, where the gate can be copied instead")
+    parser.add_argument("--source-cells", action="append", default=[],
+                        help="pattern of cells, such as tie cells of a revision code, whose outputs count as values of their own")
+    parser.add_argument("--rare-words", type=int, default=0,
+                        help="64-bit words of further vectors drawn where a register's change is rare")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(argv)
     try:
@@ -944,8 +1208,21 @@ def main(argv=None):
             if value not in ("0", "1"):
                 raise PatchError(f"arguments: --hold {item} must give 0 or 1")
             held[port] = int(value)
-        old = Design(Netlist(args.layout), library, args.words, held)
-        new = Design(Netlist(args.synthesis), library, args.words, held)
+        layout = Netlist(args.layout)
+        synthesis = Netlist(args.synthesis)
+        for line in pair_renamed_registers(layout, synthesis, library):
+            print(line)
+        old = Design(layout, library, args.words, held, args.source_cells)
+        new = Design(synthesis, library, args.words, held, args.source_cells)
+        if args.rare_words:
+            rare, count = rare_vectors(old, new, args.rare_words, args.min_activity)
+            print(f"rare_changes {count}")
+            if rare:
+                old = Design(layout, library, args.words, held, args.source_cells, rare)
+                new = Design(synthesis, library, args.words, held, args.source_cells, rare)
+        for name, kind in new.kind.items():
+            if kind == "source" and old.kind.get(name) != "source":
+                raise PatchError(f"patch: source cell {name} of the new netlist is not in the layout")
         for port in held:
             if port not in old.netlist.inputs or port not in new.netlist.inputs:
                 raise PatchError(f"arguments: held port {port} is not an input of both netlists")

@@ -7,18 +7,30 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases" / "eco"
+PATCH_CASES = ROOT / "tests" / "cases" / "eco_patch"
 LIBERTY = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+REVISION_CELLS = ["--source-cells", "u_rev.*"]
+
+
+def run_patch(tmp_path, layout, synthesis, *options):
+    out = tmp_path / "patch.txt"
+    out.unlink(missing_ok=True)
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "scripts/eco_patch.py"), "--layout", str(layout),
+         "--synthesis", str(synthesis), "--lib", str(LIBERTY), "--prefix", "eco",
+         "--hold", "scan_en=0", "--out", str(out), *options],
+        capture_output=True, text=True)
+    lines = [line for line in out.read_text().splitlines() if line] if out.exists() else []
+    return result, lines
 
 
 def patch(tmp_path, synthesis):
-    out = tmp_path / "patch.txt"
-    result = subprocess.run(
-        [sys.executable, str(ROOT / "scripts/eco_patch.py"), "--layout", str(CASES / "layout.v"),
-         "--synthesis", str(CASES / synthesis), "--lib", str(LIBERTY), "--prefix", "eco",
-         "--hold", "scan_en=0", "--out", str(out)],
-        capture_output=True, text=True)
-    lines = out.read_text().splitlines() if out.exists() else []
-    return result, lines
+    return run_patch(tmp_path, CASES / "layout.v", CASES / synthesis)
+
+
+def patch_case(tmp_path, layout, synthesis, *options):
+    return run_patch(tmp_path, PATCH_CASES / layout, PATCH_CASES / synthesis, *options)
 
 
 def test_liberty_present():
@@ -51,3 +63,106 @@ def test_bad_input_fails(tmp_path, synthesis, message):
     assert result.returncode == 1
     assert message in result.stderr
     assert not lines
+
+
+# SOURCE CELLS
+
+def test_source_cells_keep_their_own_value(tmp_path):
+    # Bit 1 reads pair 0's low tie in place of its own. Both are 0, so only
+    # source cells show the change.
+    result, lines = patch_case(tmp_path, "revision_layout.v", "revision_swap.v")
+    assert result.returncode == 0, result.stderr
+    assert lines == []
+    assert "changed_pins 0" in result.stdout
+
+    result, lines = patch_case(tmp_path, "revision_layout.v", "revision_swap.v", *REVISION_CELLS)
+    assert result.returncode == 0, result.stderr
+    assert r"changed id\[1\]$_DFF_PN0_/D by moving g1/B from rev_low1 to rev_low0" in result.stdout
+    assert lines == ["connect g1 B rev_low0"]
+
+
+def test_tie_pair_survives_flip(tmp_path):
+    # ties as constants
+    result, lines = patch_case(tmp_path, "revision_layout.v", "revision_flip.v")
+    assert result.returncode == 0, result.stderr
+    assert r"delete u_rev.pair\[1\].low" in lines
+
+    result, lines = patch_case(tmp_path, "revision_layout.v", "revision_flip.v", *REVISION_CELLS)
+    assert result.returncode == 0, result.stderr
+    assert not [line for line in lines if line.startswith("delete ")]
+
+
+def test_source_cell_missing_from_layout(tmp_path):
+    result, lines = patch_case(tmp_path, "revision_layout.v", "revision_extra_pair.v", *REVISION_CELLS)
+    assert result.returncode == 1
+    assert r"patch: source cell u_rev.pair\[2\].high of the new netlist is not in the layout" in result.stderr
+    assert not lines
+
+
+# SOURCE REWIRES
+
+def test_source_rewire(tmp_path):
+    result, lines = patch_case(tmp_path, "revision_layout.v", "revision_flip.v", *REVISION_CELLS)
+    assert result.returncode == 0, result.stderr
+    assert lines == ["connect g1 B rev_high1"]
+    assert "source_rewires 1" in result.stdout
+    assert "new_cells 0" in result.stdout
+    assert "changed_pins 0" in result.stdout
+
+
+def test_shared_gate_is_not_rewired(tmp_path):
+    # g0 also feeds busy
+    result, lines = patch_case(tmp_path, "revision_layout.v", "revision_shared.v", *REVISION_CELLS)
+    assert result.returncode == 0, result.stderr
+    assert not [line for line in lines if line.startswith("connect g0 ")]
+    cells = [line.split() for line in lines if line.startswith("cell ")]
+    assert len(cells) == 1
+    _, master, *pins = cells[0][1:]
+    assert master == "sg13g2_and2_1"
+    assert pins[:4] == ["A", "rd_en", "B", "rev_high0"]
+    assert rf"connect id\[0\]$_DFF_PN0_ D {pins[5]}" in lines
+    assert "source_rewires 0" in result.stdout
+
+
+def test_rewired_net_is_not_matched_for_its_old_value(tmp_path):
+    # The rewire makes n1 carry the high tie, so n1 no longer has the old
+    # bit that shadow takes.
+    result, lines = patch_case(tmp_path, "revision_layout.v", "revision_shadow.v", *REVISION_CELLS)
+    assert result.returncode == 0, result.stderr
+    assert "connect g1 B rev_high1" in lines
+    assert "connect shadow$_DFF_PN0_ D n1" not in lines
+
+
+# RENAMED REGISTERS
+
+def test_register_kind_renamed(tmp_path):
+    result, lines = patch_case(tmp_path, "rename_layout.v", "rename_kind.v")
+    assert result.returncode == 0, result.stderr
+    assert r"renamed x\[0\]$_DFFE_PP_ to x\[0\]$_SDFFE_PP0P_" in result.stdout
+    assert lines == []
+    assert "changed_pins 0" in result.stdout
+
+
+def test_ambiguous_register_not_renamed(tmp_path):
+    result, lines = patch_case(tmp_path, "rename_layout.v", "rename_ambiguous.v")
+    assert result.returncode == 1
+    assert "renamed" not in result.stdout
+    assert r"register x\[0\]$_SDFFE_PP0P_ of the layout has no pair in the new netlist" in result.stderr
+    assert not lines
+
+
+# RARE CHANGES
+
+def test_rare_change_reaches_second_register(tmp_path):
+    # The decode of a[7:0] changes in 2 of 256 vectors, and sticky sees it
+    # only where b[3:0] is also all ones.
+    result, lines = patch_case(tmp_path, "rare_layout.v", "rare_decode.v", "--words", "4")
+    assert result.returncode == 0, result.stderr
+    assert [line.split()[1] for line in lines if line.startswith("connect ")] == ["ended$_DFF_PN0_"]
+    assert "rare_changes" not in result.stdout
+
+    result, lines = patch_case(tmp_path, "rare_layout.v", "rare_decode.v", "--words", "4", "--rare-words", "4")
+    assert result.returncode == 0, result.stderr
+    assert "rare_changes 1" in result.stdout
+    assert [line.split()[1] for line in lines if line.startswith("connect ")] == ["ended$_DFF_PN0_", "sticky$_DFF_PN0_"]
+    assert "changed_pins 2" in result.stdout

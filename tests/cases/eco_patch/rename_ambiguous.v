@@ -1,0 +1,17 @@
+module cherkasy_reg (clk, rst_n, scan_en, a, b, y);
+  input clk;
+  input rst_n;
+  input scan_en;
+  input a;
+  input b;
+  output y;
+  wire n1;
+  wire q1;
+  wire q2;
+  wire n2;
+
+  sg13g2_and2_1 g1 (.A(a), .B(b), .X(n1));
+  sg13g2_dfrbpq_1 \x[0]$_DFFE_PP_  (.CLK(clk), .RESET_B(rst_n), .D(n1), .Q(q1));
+  sg13g2_dfrbpq_1 \x[0]$_DFF_P_  (.CLK(clk), .RESET_B(rst_n), .D(n1), .Q(q2));
+  sg13g2_and2_1 g2 (.A(q1), .B(q2), .X(y));
+endmodule

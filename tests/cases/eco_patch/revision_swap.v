@@ -1,0 +1,34 @@
+module cherkasy_reg (clk, rst_n, scan_en, rd_en, a, y0, y1, y2);
+  input clk;
+  input rst_n;
+  input scan_en;
+  input rd_en;
+  input a;
+  output y0;
+  output y1;
+  output y2;
+  wire rev_high0;
+  wire rev_low0;
+  wire rev_high1;
+  wire rev_low1;
+  wire n0;
+  wire n1;
+  wire q0;
+  wire q1;
+  wire q2;
+  wire q3;
+
+  sg13g2_tiehi \u_rev.pair[0].high  (.L_HI(rev_high0));
+  sg13g2_tielo \u_rev.pair[0].low  (.L_LO(rev_low0));
+  sg13g2_tiehi \u_rev.pair[1].high  (.L_HI(rev_high1));
+  sg13g2_tielo \u_rev.pair[1].low  (.L_LO(rev_low1));
+  sg13g2_and2_1 g0 (.A(rd_en), .B(rev_low0), .X(n0));
+  sg13g2_and2_1 g1 (.A(rd_en), .B(rev_low0), .X(n1));
+  sg13g2_dfrbpq_1 \id[0]$_DFF_PN0_  (.CLK(clk), .RESET_B(rst_n), .D(n0), .Q(q0));
+  sg13g2_dfrbpq_1 \id[1]$_DFF_PN0_  (.CLK(clk), .RESET_B(rst_n), .D(n1), .Q(q1));
+  sg13g2_dfrbpq_1 \busy$_DFF_PN0_  (.CLK(clk), .RESET_B(rst_n), .D(n0), .Q(q2));
+  sg13g2_dfrbpq_1 \shadow$_DFF_PN0_  (.CLK(clk), .RESET_B(rst_n), .D(a), .Q(q3));
+  sg13g2_buf_1 b0 (.A(q1), .X(y0));
+  sg13g2_buf_1 b1 (.A(q2), .X(y1));
+  sg13g2_buf_1 b2 (.A(q3), .X(y2));
+endmodule
