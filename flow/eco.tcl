@@ -1,6 +1,9 @@
 # ECO_NAME, ECO_START, ECO_PATCH, ECO_CHAINS, ECO_LEAVES and ECO_OUT come
 # from the environment. ECO_ROOM, where set, names the floorplan region that
-# takes the new flops and the cells behind them.
+# takes the new flops and the cells behind them. ECO_METAL_ONLY at 1 makes
+# the change in the routing alone: every cell, fill included, keeps its
+# master and place, and the stage stops where a cell would be added,
+# resized or deleted.
 source flow/setup.tcl
 set out $::env(ECO_OUT)
 set eco_name $::env(ECO_NAME)
@@ -11,9 +14,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY) eq "1"}]
 
 # START STATE
-remove_fillers
+if {!$metal_only} { remove_fillers }
 set start_place {}
 foreach inst [$block getInsts] {
   dict set start_place [$inst getName] [list [$inst getPlacementStatus] {*}[$inst getLocation]]
@@ -94,6 +98,9 @@ foreach line $lines {
   set words [lsearch -all -inline -not -exact [split [string trim $line] " "] {}]
   if {![llength $words]} continue
   set rest [lrange $words 1 end]
+  if {$metal_only && [lindex $words 0] in {cell flop delete}} {
+    error "eco: a metal-only change cannot [dict get {cell add flop add delete delete} [lindex $words 0]] the cell [lindex $rest 0]"
+  }
   switch [lindex $words 0] {
     net {
       set name [lindex $rest 0]
@@ -133,11 +140,18 @@ foreach line $lines {
   }
 }
 
-# A net left with no pins goes. One with loads and no driver is an error.
+# A net left with no pins goes, and so does one left with its driver
+# alone, whose gate then keeps its output open. One with loads and no
+# driver is an error.
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} continue
   set pins [concat [$net getITerms] [$net getBTerms]]
+  if {[llength $pins] == 1 && [llength [$net getITerms]] == 1 && [[lindex $pins 0] isOutputSignal]
+      && ![[[lindex $pins 0] getInst] isDoNotTouch]} {
+    detach [lindex $pins 0]
+    set pins {}
+  }
   if {![llength $pins]} {
     odb::dbNet_destroy $net
     dict unset touched $name
@@ -464,27 +478,50 @@ dict for {name iterms} $new_loads {
     lassign [pin_point $iterm] x y
     lappend others [list [expr {abs($x - $center_x) + abs($y - $center_y)}] $iterm]
   }
+  if {$metal_only} { error "eco: net $name would drive [sink_count $net] pins, and a metal-only change cannot add its fanout buffer" }
   set moved $iterms
   foreach pair [lsort -real -index 0 $others] {
-    if {[sink_count $net] - [llength $moved] + 1 <= $fanout_limit && [llength $moved] >= 2} break
+    set groups [expr {([llength $moved] + $fanout_limit - 1) / $fanout_limit}]
+    if {[sink_count $net] - [llength $moved] + $groups <= $fanout_limit && [llength $moved] >= 2} break
     lappend moved [lindex $pair 1]
   }
-  if {[llength $moved] > $fanout_limit} { error "eco: net $name drives [sink_count $net] pins, [llength $iterms] of them new" }
-  set buffer [create_inst sg13g2_buf_2 ${eco_name}_fanout_$buffer_count]
-  set branch [odb::dbNet_create $block ${eco_name}_fanout_net_$buffer_count]
-  incr buffer_count
-  set loads_in_room [llength $room_box]
-  foreach iterm $moved {
-    detach $iterm
-    attach $iterm $branch
-    if {![in_room [$iterm getInst]]} { set loads_in_room 0 }
+  set groups [expr {([llength $moved] + $fanout_limit - 1) / $fanout_limit}]
+  if {[sink_count $net] - [llength $moved] + $groups > $fanout_limit} { error "eco: net $name drives [sink_count $net] pins, [llength $iterms] of them new" }
+
+  # Loads that one buffer cannot take are split by place, west to east, each
+  # share behind a buffer at its own centre.
+  set parts [list $moved]
+  set centers [list [list $center_x $center_y]]
+  if {$groups > 1} {
+    set order [lsort -integer -index 0 [lmap iterm $moved { list [lindex [pin_point $iterm] 0] $iterm }]]
+    set size [expr {([llength $order] + $groups - 1) / $groups}]
+    set parts {}
+    set centers {}
+    for {set first 0} {$first < [llength $order]} {incr first $size} {
+      set part [lmap pair [lrange $order $first [expr {$first + $size - 1}]] { lindex $pair 1 }]
+      set points [lmap iterm $part { pin_point $iterm }]
+      lappend parts $part
+      lappend centers [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+    }
   }
-  attach [$buffer findITerm A] $net
-  attach [$buffer findITerm X] $branch
-  if {$loads_in_room} { dict set room_cells [$buffer getName] 1 }
-  place_new $buffer $center_x $center_y
-  touch $branch
-  puts "ECO fanout: $name drove [expr {[sink_count $net] + [llength $moved] - 1}] pins, [llength $moved] of them now behind [$buffer getName] ([llength $iterms] new)"
+  foreach part $parts center $centers {
+    set buffer [create_inst sg13g2_buf_2 ${eco_name}_fanout_$buffer_count]
+    set branch [odb::dbNet_create $block ${eco_name}_fanout_net_$buffer_count]
+    incr buffer_count
+    set loads_in_room [llength $room_box]
+    foreach iterm $part {
+      detach $iterm
+      attach $iterm $branch
+      if {![in_room [$iterm getInst]]} { set loads_in_room 0 }
+    }
+    attach [$buffer findITerm A] $net
+    attach [$buffer findITerm X] $branch
+    if {$loads_in_room} { dict set room_cells [$buffer getName] 1 }
+    place_new $buffer {*}$center
+    touch $branch
+    puts "ECO fanout: $name drove [expr {[sink_count $net] + [llength $part] - 1}] pins, [llength $part] of them now behind [$buffer getName] ([llength $iterms] new)"
+  }
 }
 
 # LEGAL PLACES
@@ -499,7 +536,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement
+if {!$metal_only} { detailed_placement }
 foreach name [dict keys $room_cells] {
   lassign [[$block findInst $name] getLocation] x y
   lassign $room_box xmin ymin xmax ymax
@@ -525,10 +562,17 @@ dict for {name status} $locked {
 }
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $out/route_drc.rpt
 
+# The stage's own limit check times the routes. With no cell placed it has
+# no estimate of its own, so the placement gives one.
+if {$metal_only} { estimate_parasitics -placement }
+
 # ANTENNAS
 # The router cures most violations itself. Any left get diodes or bridges
 # on the detailed routes, and the changed nets are routed again.
 set antennas [check_antennas]
+if {$antennas && $metal_only} {
+  error "eco: $antennas nets break the antenna rules after routing, and a metal-only change cannot add their diodes"
+}
 if {$antennas} {
   repair_antennas sg13g2_antennanp
   check_placement
@@ -536,7 +580,7 @@ if {$antennas} {
 }
 
 # FILL
-filler_placement $fill_cells
+if {!$metal_only} { filler_placement $fill_cells }
 check_placement
 check_supplies
 
@@ -555,6 +599,9 @@ foreach inst [$block getInsts] {
 set new_cells 0
 foreach inst [$block getInsts] {
   if {![dict exists $start_place [$inst getName]] && ![string match FILLER_* [$inst getName]]} { incr new_cells }
+}
+if {$metal_only && ($moved || $new_cells || $removed || [llength [$block getInsts]] != $start_count)} {
+  error "eco: the metal-only change moved $moved cells, added $new_cells and removed $removed"
 }
 set file [open $out/eco_changes.txt w]
 puts $file "start_instances $start_count"

@@ -1,0 +1,1 @@
+connect _101912_ B _000338_
