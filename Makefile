@@ -321,38 +321,56 @@ ir_estimate:
 # applied in order, eco2's on top of eco1's. The copy's own generators then
 # write its bench vectors again, so the expected pixels and flags follow the
 # revision's model. The bench finds them through +vectors.
+# eco3 and eco4 make the next stepping on top of eco2. eco3 adds a source
+# file, so these two copy the design file too and take their source list
+# from their own copy. The released revisions keep the base's list.
 ECO_REVISIONS := eco1 eco2
+STEPPING_REVISIONS := eco3 eco4
+REVISIONS := $(ECO_REVISIONS) $(STEPPING_REVISIONS)
 ECO_TREES := rtl tb model tests/cases tests/unit
 ECO_FILES := $(shell find $(ECO_TREES) -type f ! -path '*/__pycache__/*' | sort)
 eco1_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch
 eco2_PATCHES := $(eco1_PATCHES) eco/eco2/rtl.patch eco/eco2/bench.patch
+eco3_PATCHES := $(eco2_PATCHES) eco/eco3/rtl.patch eco/eco3/bench.patch
+eco4_PATCHES := $(eco3_PATCHES) eco/eco4/rtl.patch eco/eco4/bench.patch
 eco1_RUNS :=
 eco2_RUNS := +test=low_weight
+eco3_RUNS := $(eco2_RUNS)
+eco4_RUNS := $(eco2_RUNS)
+eco1_TREES := $(ECO_TREES)
+eco2_TREES := $(ECO_TREES)
+eco3_TREES := $(ECO_TREES) design.json
+eco4_TREES := $(ECO_TREES) design.json
 
-.PHONY: eco_sources $(ECO_REVISIONS:%=%_tests)
+# A revision's RTL, from its own design file where it has one. That file
+# is read only when a recipe runs, after it has been written.
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+revision_rtl = $(if $(filter design.json,$($(1)_TREES)),$$(call design_files,$(BUILD)/$(1)/design.json),$(addprefix $(BUILD)/$(1)/src/,$(RTL)))
 
-eco_sources: $(ECO_REVISIONS:%=$(BUILD)/%/design.json)
+.PHONY: eco_sources $(REVISIONS:%=%_tests)
 
-$(ECO_REVISIONS:%=$(BUILD)/%/sources.hash): $(BUILD)/%/sources.hash: FORCE
+eco_sources: $(REVISIONS:%=$(BUILD)/%/design.json)
+
+$(REVISIONS:%=$(BUILD)/%/sources.hash): $(BUILD)/%/sources.hash: FORCE
 	@mkdir -p $(@D)
-	$(call stamp,$(ECO_FILES) $($*_PATCHES) design.json scripts/eco_design.py,$(ECO_TREES) $($*_PATCHES) $($*_RUNS))
+	$(call stamp,$(ECO_FILES) $($*_PATCHES) design.json scripts/eco_design.py,$($*_TREES) $($*_PATCHES) $($*_RUNS))
 
-$(ECO_REVISIONS:%=$(BUILD)/%/design.json): $(BUILD)/%/design.json: $(BUILD)/%/sources.hash
+$(REVISIONS:%=$(BUILD)/%/design.json): $(BUILD)/%/design.json: $(BUILD)/%/sources.hash
 	@echo "sources: $* from $($*_PATCHES)"
 	@rm -rf $(BUILD)/$*/src
 	@mkdir -p $(BUILD)/$*/src
-	@tar -c --exclude=__pycache__ $(ECO_TREES) | tar -x -C $(BUILD)/$*/src
+	@tar -c --exclude=__pycache__ $($*_TREES) | tar -x -C $(BUILD)/$*/src
 	@for patch in $($*_PATCHES); do \
 	  patch -p1 -s --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(BUILD)/$*/src < $$patch \
 	    || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	@cd $(BUILD)/$*/src && { $(PYTHON) -m model.cases && $(PYTHON) tests/unit/warp/make_vectors.py; } \
 	  > ../vectors.log 2>&1 || { cat ../vectors.log; exit 1; }
-	@$(PYTHON) scripts/eco_design.py --source $(BUILD)/$*/src --output $@ \
+	@$(PYTHON) scripts/eco_design.py$(if $(filter design.json,$($*_TREES)), --design $(BUILD)/$*/src/design.json) --source $(BUILD)/$*/src --output $@ \
 	  --plusarg +vectors=$(BUILD)/$*/src/tests/cases/bench $(addprefix --run ,$($*_RUNS))
 
 # The revision's model tests and warp unit bench, inside its copy.
-$(ECO_REVISIONS:%=%_tests): %_tests: $(BUILD)/%/design.json
+$(REVISIONS:%=%_tests): %_tests: $(BUILD)/%/design.json
 	cd $(BUILD)/$*/src && $(PYTHON) -m pytest -q -p no:cacheprovider model
 	$(MAKE) -C $(BUILD)/$*/src -I $(CURDIR) -f tests/unit/warp/Makefile
 
@@ -361,37 +379,49 @@ $(ECO_REVISIONS:%=%_tests): %_tests: $(BUILD)/%/design.json
 # netlist patch takes the start's netlist and the revision's synthesis, and
 # flow/eco.tcl applies it to the start's database. eco1's new flops and the
 # logic that they drive go into the ECO room.
-.PHONY: $(ECO_REVISIONS) $(addsuffix _equiv,$(ECO_REVISIONS))
+.PHONY: $(REVISIONS) $(addsuffix _equiv,$(REVISIONS))
 eco_start_eco1 := $(BUILD)
 eco_start_eco2 := $(BUILD)/eco1
+eco_start_eco3 := $(BUILD)/eco2
+eco_start_eco4 := $(BUILD)/eco3
 eco_room_eco1 := density_eco
 eco_room_eco2 :=
+eco_room_eco3 :=
+eco_room_eco4 :=
+
+# eco3's patch applies to eco2's layout with the spares in it, and eco4's
+# patch is first mapped onto eco3's spares and then applied in metal alone.
+# Both keep the revision code's tie cells as cells of their own, and take
+# further vectors where a change shows only on rare cycles.
+eco_layout = $(if $(filter eco3,$(1)),$(BUILD)/eco3/spares,$(eco_start_$(1))/final)
+eco_patch_file = $(if $(filter eco4,$(1)),$(BUILD)/eco4/metal_patch.txt,$(BUILD)/$(1)/patch.txt)
+REVISION_CELLS := 'u_register_file.u_revision_code.*'
 ECO_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
-eco_patch_command = $(PYTHON) scripts/eco_patch.py --layout $(eco_start_$(1))/final.v --synthesis $(BUILD)/$(1)/synth.v \
+eco_patch_command = $(PYTHON) scripts/eco_patch.py --layout $(call eco_layout,$(1)).v --synthesis $(BUILD)/$(1)/synth.v \
   $(addprefix --lib ,$(ECO_LIBS)) --prefix $(1) --inserted 'scan_lockup_*' --inserted 'scan_out*' \
-  --words 1024 --out $(BUILD)/$(1)/patch.txt
-eco_environment = env BUILD_DIR=$(BUILD)/$(1) ECO_NAME=$(1) ECO_START=$(eco_start_$(1))/final.odb \
-  ECO_PATCH=$(BUILD)/$(1)/patch.txt ECO_CHAINS=$(eco_start_$(1))/scan_chains.json \
-  ECO_LEAVES=$(eco_start_$(1))/eco_leaves.txt ECO_ROOM=$(eco_room_$(1)) ECO_OUT=$(BUILD)/$(1)
+  --words 1024$(if $(filter $(STEPPING_REVISIONS),$(1)), --source-cells $(REVISION_CELLS) --rare-words 256) --out $(BUILD)/$(1)/patch.txt
+eco_environment = env BUILD_DIR=$(BUILD)/$(1) ECO_NAME=$(1) ECO_START=$(call eco_layout,$(1)).odb \
+  ECO_PATCH=$(call eco_patch_file,$(1)) ECO_CHAINS=$(eco_start_$(1))/scan_chains.json \
+  ECO_LEAVES=$(eco_start_$(1))/eco_leaves.txt ECO_ROOM=$(eco_room_$(1)) ECO_OUT=$(BUILD)/$(1)$(if $(filter eco4,$(1)), ECO_METAL_ONLY=1)
 
 define eco_revision
 $(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final_func.summary.txt $(BUILD)/$(1)/final_shift.summary.txt \
   $(BUILD)/$(1)/port_buffers.txt $(1)_equiv
 
 $(BUILD)/$(1)/synth.hash: $(BUILD)/$(1)/design.json FORCE
-	$$(call stamp,$(BUILD)/$(1)/sources.hash tools/synth.tcl constraints/func.sdc constraints/ports.tcl,$$(call eco_synth_command,$(BUILD)/$(1),$(addprefix $(BUILD)/$(1)/src/,$(RTL))) $$(SYNTH_VERSION))
+	$$(call stamp,$(BUILD)/$(1)/sources.hash tools/synth.tcl constraints/func.sdc constraints/ports.tcl,$$(call eco_synth_command,$(BUILD)/$(1),$(call revision_rtl,$(1))) $$(SYNTH_VERSION))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
-	$$(call run,$(1)/synth,$$(call eco_synth_command,$(BUILD)/$(1),$(addprefix $(BUILD)/$(1)/src/,$(RTL))))
+	$$(call run,$(1)/synth,$$(call eco_synth_command,$(BUILD)/$(1),$(call revision_rtl,$(1))))
 
-$(BUILD)/$(1)/patch.hash: $(BUILD)/$(1)/synth.v $(eco_start_$(1))/final.odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/synth.v $(eco_start_$(1))/final.v scripts/eco_patch.py,$$(call eco_patch_command,$(1)))
+$(BUILD)/$(1)/patch.hash: $(BUILD)/$(1)/synth.v $(call eco_layout,$(1)).odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/synth.v $(call eco_layout,$(1)).v scripts/eco_patch.py,$$(call eco_patch_command,$(1)))
 
 $(BUILD)/$(1)/patch.txt: $(BUILD)/$(1)/patch.hash
 	$$(call run,$(1)/patch,$$(call eco_patch_command,$(1)))
 
-$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/patch.txt FORCE
-	$$(call stamp,$$< $(eco_start_$(1))/final.odb $(eco_start_$(1))/scan_chains.json $(eco_start_$(1))/eco_leaves.txt \
+$(BUILD)/$(1)/final.hash: $(call eco_patch_file,$(1)) FORCE
+	$$(call stamp,$$< $(call eco_layout,$(1)).odb $(eco_start_$(1))/scan_chains.json $(eco_start_$(1))/eco_leaves.txt \
 	  flow/eco.tcl $(FLOW_COMMON),$$(call eco_environment,$(1)) $$(eco_command) $$(PNR_VERSION))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash
@@ -423,15 +453,63 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.hash
 $(1)_equiv: $(BUILD)/$(1)/final.odb
 	@$$(MAKE) --no-print-directory $(BUILD)/$(1)_equiv.txt EQUIV_DIR=$(BUILD)/$(1)_equiv EQUIV_NETLIST=$(BUILD)/$(1)/final.v \
 	  EQUIV_SYNTH=$(BUILD)/$(1)/synth.v EQUIV_STAGES=$(BUILD)/$(1)/synth_stages \
-	  EQUIV_RTL="$(addprefix $(BUILD)/$(1)/src/,$(RTL))" EQUIV_DB=$(BUILD)/$(1)/final.odb
+	  EQUIV_RTL="$(call revision_rtl,$(1))" EQUIV_DB=$(BUILD)/$(1)/final.odb
 endef
-$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+$(foreach revision,$(REVISIONS),$(eval $(call eco_revision,$(revision))))
+
+# SPARE CELLS
+# eco3's spares and revision code tie cells go into eco2's routed database
+# before the netlist patch, which then finds the tie cells by their names.
+spares_environment = env BUILD_DIR=$(BUILD)/eco3 SPARES_START=$(BUILD)/eco2/final.odb \
+  SPARES_SYNTH=$(BUILD)/eco3/synth.v SPARES_OUT=$(BUILD)/eco3
+
+$(BUILD)/eco3/spares.hash: $(BUILD)/eco2/final.odb $(BUILD)/eco3/synth.v FORCE
+	$(call stamp,$(BUILD)/eco2/final.odb $(BUILD)/eco3/synth.v flow/spares.tcl $(FLOW_COMMON),$(spares_environment) $(spares_command) $(PNR_VERSION))
+
+$(BUILD)/eco3/spares.odb: $(BUILD)/eco3/spares.hash
+	$(call run,eco3/spares,$(spares_environment) $(spares_command))
+
+$(BUILD)/eco3/spares.v: $(BUILD)/eco3/spares.odb
+
+# eco4's patch takes free spares of eco3, and the ECO stage then applies it
+# in metal alone. The mapping fails where a cell needs a master that no
+# free spare within 300 um holds.
+map_command = $(PYTHON) scripts/eco_map_spares.py --patch $(BUILD)/eco4/patch.txt --spares $(BUILD)/eco3/spares.txt \
+  --def $(BUILD)/eco3/final.def $(addprefix --lib ,$(ECO_LIBS)) --max-distance-um 300 \
+  --out $(BUILD)/eco4/metal_patch.txt --report $(BUILD)/eco4/mapping.txt --spares-out $(BUILD)/eco4/spares.txt
+
+$(BUILD)/eco4/metal_patch.hash: $(BUILD)/eco4/patch.txt $(BUILD)/eco3/final.odb FORCE
+	$(call stamp,$(BUILD)/eco4/patch.txt $(BUILD)/eco3/spares.txt $(BUILD)/eco3/final.def scripts/eco_map_spares.py scripts/eco_patch.py,$(map_command))
+
+$(BUILD)/eco4/metal_patch.txt: $(BUILD)/eco4/metal_patch.hash
+	$(call run,eco4/map,$(map_command))
+
+# The spare modules, their ties and the revision code's pairs on each
+# stepping's layout. eco4's list marks the spares that its change took.
+revision_eco3 := 0x02
+revision_eco4 := 0x03
+spares_check_command = $(PYTHON) scripts/check_spares.py --def $(BUILD)/$(1)/final.def \
+  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(SRAM_DIR)/lef/$(SRAM).lef --spares $(BUILD)/$(1)/spares.txt \
+  --revision $(revision_$(1)) --grid-um 200 --max-tie-fanout 8 --reach-um 300 --min-modules 98 --keepout-um 7.56 \
+  --revision-box-um 150
+
+$(STEPPING_REVISIONS): %: $(BUILD)/%/spares_check.txt
+
+$(STEPPING_REVISIONS:%=$(BUILD)/%/spares_check.hash): $(BUILD)/%/spares_check.hash: $(BUILD)/%/final.odb FORCE
+	$(call stamp,$(BUILD)/$*/final.def $(BUILD)/$*/spares.txt scripts/check_spares.py,$(call spares_check_command,$*))
+
+$(STEPPING_REVISIONS:%=$(BUILD)/%/spares_check.txt): $(BUILD)/%/spares_check.txt: $(BUILD)/%/spares_check.hash
+	@echo "check: scripts/check_spares.py on $*/final.def"
+	@$(call spares_check_command,$*) > $@.new || { grep -v '^PASS' $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -n 1 $@
 
 # BAD PATCHES
 # flow/eco.tcl must stop on a patch that it cannot apply. Each case in
 # tests/eco/bad_patches is a patch (NAME.patch) on eco1's start database and
 # the message that the stage must stop with (NAME.expect). A case fails if
-# the stage passes or stops with another message.
+# the stage passes or stops with another message. Cases named metal_* run
+# in the metal-only mode.
 ECO_BAD_CASES := $(sort $(basename $(notdir $(wildcard tests/eco/bad_patches/*.patch))))
 .PHONY: eco_bad_patches
 eco_bad_patches: $(BUILD)/final.odb
@@ -442,6 +520,7 @@ eco_bad_patches: $(BUILD)/final.odb
 	  if [ -z "$$expect" ]; then echo "FAIL $$case: no expected message in $$case.expect"; status=1; continue; fi; \
 	  if env BUILD_DIR=$$out ECO_NAME=bad ECO_START=$(BUILD)/final.odb ECO_PATCH=tests/eco/bad_patches/$$case.patch \
 	    ECO_CHAINS=$(BUILD)/scan_chains.json ECO_LEAVES=$(BUILD)/eco_leaves.txt ECO_ROOM= ECO_OUT=$$out \
+	    ECO_METAL_ONLY=$$(case $$case in metal_*) echo 1;; esac) \
 	    $(eco_command) > $$out/eco.log 2>&1; then echo "FAIL $$case: the stage passed"; status=1; \
 	  elif grep -qF -- "$$expect" $$out/eco.log; then echo "PASS $$case: $$expect"; \
 	  else echo "FAIL $$case: the stage stopped without '$$expect' (see $$out/eco.log)"; status=1; fi; \
