@@ -36,7 +36,7 @@ The sum counts shared pages in each process that maps them, so it is an upper bo
 The 1.0 revisions
 -----------------
 
-``make compare_release`` against r22's build (commit 327eaec, whose build inputs the tag release-1.0 keeps) gives:
+``make compare_release`` against r22's build (commit 327eaec) gives:
 
 .. code-block:: text
 
