@@ -61,7 +61,7 @@ define run_in
   echo $$(( $$(date +%s) - start )) > $(1)/$(2).seconds
 endef
 
-FLOW_COMMON := flow/setup.tcl constraints/func.sdc constraints/shift.sdc constraints/ports.tcl $(PNR_SETUP)
+FLOW_COMMON := flow/setup.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc constraints/ports.tcl $(PNR_SETUP)
 
 # SYNTHESIS
 synth: $(BUILD)/synth.v
@@ -198,7 +198,7 @@ $(HANDOFF).spef: $(BUILD)/handoff.hash
 	$(call run,handoff,$(call handoff_command,layout))
 
 $(BUILD)/handoff_%.hash: $(HANDOFF).spef FORCE
-	$(call stamp,$< $(BUILD)/final.odb $(BUILD)/timing_views.sdc flow/handoff.tcl $(PNR_SETUP),$(call handoff_command,timing,$*) $(PNR_VERSION))
+	$(call stamp,$< $(BUILD)/final.odb $(BUILD)/timing_views.sdc flow/handoff.tcl flow/libraries.tcl $(PNR_SETUP),$(call handoff_command,timing,$*) $(PNR_VERSION))
 
 $(HANDOFF)_%.lib: $(BUILD)/handoff_%.hash
 	$(call run,handoff_$*,$(call handoff_command,timing,$*))
@@ -214,7 +214,7 @@ $(BUILD)/$(1)/handoff/$(DESIGN).spef: $(BUILD)/$(1)/handoff.hash
 	$$(call run,$(1)/handoff,env BUILD_DIR=$(BUILD)/$(1) $$(call handoff_command,layout))
 
 $(BUILD)/$(1)/handoff_%.hash: $(BUILD)/$(1)/handoff/$(DESIGN).spef FORCE
-	$$(call stamp,$$< $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/timing_views.sdc flow/handoff.tcl $$(PNR_SETUP),$(1) $$(call handoff_command,timing,$$*) $$(PNR_VERSION))
+	$$(call stamp,$$< $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/timing_views.sdc flow/handoff.tcl flow/libraries.tcl $$(PNR_SETUP),$(1) $$(call handoff_command,timing,$$*) $$(PNR_VERSION))
 
 $(BUILD)/$(1)/handoff/$(DESIGN)_%.lib: $(BUILD)/$(1)/handoff_%.hash
 	$$(call run,$(1)/handoff_$$*,env BUILD_DIR=$(BUILD)/$(1) $$(call handoff_command,timing,$$*))

@@ -8,13 +8,9 @@ foreach name {CHECKS_DB CHECKS_SDC CHECKS_SPEF} {
 
 # LIBRARIES
 # One corner alone, as the chip reads the hand-off views of one corner.
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram RM_IHPSG13_1P_512x32_c2_bm_bist
-set libraries(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram}_slow_1p08V_125C.lib]
-set libraries(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram}_fast_1p32V_m55C.lib]
+source flow/libraries.tcl
 define_corners $corner
-foreach library $libraries($corner) { read_liberty -corner $corner $library }
+foreach library $corner_libraries($corner) { read_liberty -corner $corner $library }
 
 # LAYOUT AND HAND-OFF VIEWS
 # The hand-off func SDC holds the port drivers and the resolved budgets.

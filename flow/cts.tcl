@@ -200,6 +200,18 @@ estimate_parasitics -placement
 set target [expr {[mean_arrival $register_pins slow] + $gap}]
 puts [format "BALANCE axi_clk %.3f ns ahead of clk on global routes" $gap]
 
+# DELAY STAGES
+# A buffer goes in as the options place it, named NAME_K on a net NAME_net_K,
+# and is held. The tool appends a number to the names given.
+proc insert_stage {name k args} {
+  set cell [insert_buffer {*}$args -buffer_name $name -net_name ${name}_net]
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  $inst rename ${name}_$k
+  [[$inst findITerm X] getNet] rename ${name}_net_$k
+  set_dont_touch [get_cells ${name}_$k]
+  set_dont_touch [get_nets ${name}_net_$k]
+}
+
 # REGISTER INSERTION
 # With the SRAMs on a tree of their own, the register tree is shorter than
 # the 125 MHz part's. Stages of the tree's family at its root bring the
@@ -226,13 +238,8 @@ if {$sram_trunk} {
       lappend loads [get_pins [$load getName]/[[$iterm getMTerm] getName]]
       lassign [$load getLocation] root_x root_y
     }
-    set cell [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name clk_delay -net_name clk_delay_net \
-      -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu) - 5.0}]]]
-    set inst [$block findInst [get_full_name $cell]]
-    $inst rename clk_delay_$k
-    [[$inst findITerm X] getNet] rename clk_delay_net_$k
-    set_dont_touch [get_cells clk_delay_$k]
-    set_dont_touch [get_nets clk_delay_net_$k]
+    insert_stage clk_delay $k -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu) - 5.0}]]
     estimate_parasitics -placement
     set mean [mean_arrival $clk_pins slow]
     set stage_delay [expr {$mean - $last}]
@@ -255,14 +262,9 @@ if {$sram_trunk} {
   for {set k 0} {$excess > $stage_delay / 2} {incr k} {
     if {$k >= 10} { error "cts: the SRAM lead is still [format %.3f $excess] ns over after $k delay stages" }
     $sram_root setDoNotTouch 0
-    set cell [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins sram_clock_root/A] -buffer_name sram_delay \
-      -net_name sram_delay_net -location [list [expr {$sram_x / double($dbu)}] [expr {$sram_y / double($dbu) - 5.0}]]]
+    insert_stage sram_delay $k -buffer_cell sg13g2_buf_8 -load_pins [get_pins sram_clock_root/A] \
+      -location [list [expr {$sram_x / double($dbu)}] [expr {$sram_y / double($dbu) - 5.0}]]
     $sram_root setDoNotTouch 1
-    set inst [$block findInst [get_full_name $cell]]
-    $inst rename sram_delay_$k
-    [[$inst findITerm X] getNet] rename sram_delay_net_$k
-    set_dont_touch [get_cells sram_delay_$k]
-    set_dont_touch [get_nets sram_delay_net_$k]
     estimate_parasitics -placement
     set mean [mean_arrival $sram_pins slow]
     set stage_delay [expr {$mean - $last}]
@@ -284,13 +286,7 @@ set left $gap
 set stage_delay 0.1
 for {set k 0} {$left > $stage_delay / 2} {incr k} {
   if {$k >= 40} { error "cts: axi_clk still [format %.3f $left] ns ahead of clk after $k delay stages" }
-  set cell [insert_buffer -buffer_cell sg13g2_buf_4 -net axi_clk -buffer_name axi_clk_delay -net_name axi_clk_delay_net \
-    -location [list [expr {$port_x + 5.0 * $k}] $port_y]]
-  set inst [$block findInst [get_full_name $cell]]
-  $inst rename axi_clk_delay_$k
-  [[$inst findITerm X] getNet] rename axi_clk_delay_net_$k
-  set_dont_touch [get_cells axi_clk_delay_$k]
-  set_dont_touch [get_nets axi_clk_delay_net_$k]
+  insert_stage axi_clk_delay $k -buffer_cell sg13g2_buf_4 -net axi_clk -location [list [expr {$port_x + 5.0 * $k}] $port_y]
   estimate_parasitics -placement
   set now [expr {$target - [mean_arrival $register_pins slow]}]
   set stage_delay [expr {$left - $now}]

@@ -72,20 +72,16 @@ if {$views eq "layout"} {
 }
 
 # TIMING VIEW
-# One corner alone, with the libraries that flow/setup.tcl gives it, and func
+# One corner alone, with the flow's libraries of that corner, and func
 # alone. With both corners loaded, the fast view took the slow corner's
 # minimum period.
 if {$views eq "timing"} {
   set corner $::env(CORNER)
   set top cherkasy_reg
   file delete $out/${top}_$corner.lib
-  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-  set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-  set sram RM_IHPSG13_1P_512x32_c2_bm_bist
-  set libraries(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram}_slow_1p08V_125C.lib]
-  set libraries(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram}_fast_1p32V_m55C.lib]
+  source flow/libraries.tcl
   define_corners $corner
-  foreach library $libraries($corner) { read_liberty -corner $corner $library }
+  foreach library $corner_libraries($corner) { read_liberty -corner $corner $library }
   if {[info exists ::env(PNR_SETUP)]} { source $::env(PNR_SETUP) }
 
   read_db $build/final.odb

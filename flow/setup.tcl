@@ -1,15 +1,11 @@
-# PLATFORM
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram RM_IHPSG13_1P_512x32_c2_bm_bist
+# PLATFORM AND LIBRARIES
+source flow/libraries.tcl
 set top cherkasy_reg
 set build $::env(BUILD_DIR)
 set ::clock_tree_built 0
 
 # CORNERS
 # Setup is closed at the slow corner, hold at both.
-set corner_libraries(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram}_slow_1p08V_125C.lib]
-set corner_libraries(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram}_fast_1p32V_m55C.lib]
 define_corners slow fast
 foreach corner {slow fast} {
   foreach library $corner_libraries($corner) { read_liberty -corner $corner $library }
