@@ -92,7 +92,7 @@ xprop_netlist_check: $(CHECKS_DIR)/final.v
 	  --log $(CHECKS_DIR)/xprop_netlist.log -- $(call checks_sim,xprop_tb) $< tests/xprop/xprop_tb.sv)
 
 # TIMING FACTS
-CHECKS_TIMING_INPUTS := flow/checks_timing.tcl flow/setup.tcl constraints/func.sdc constraints/ports.tcl
+CHECKS_TIMING_INPUTS := flow/checks_timing.tcl flow/setup.tcl flow/libraries.tcl constraints/func.sdc constraints/ports.tcl
 
 $(CHECKS_DIR)/timing_%.facts: $(CHECKS_DIR)/%.odb $(CHECKS_TIMING_INPUTS)
 	@rm -f $@
@@ -129,7 +129,7 @@ $(CHECKS_DIR)/handoff/%: CHECKS_FORCE
 	@mkdir -p $(@D)
 	@cmp -s $(CHECKS_FROM)/handoff/$* $@ || cp $(CHECKS_FROM)/handoff/$* $@
 
-$(CHECKS_DIR)/clock_%.tables: $(CHECKS_DIR)/final.odb $(clock_views)_func.sdc $(clock_views).spef flow/clock_tables.tcl
+$(CHECKS_DIR)/clock_%.tables: $(CHECKS_DIR)/final.odb $(clock_views)_func.sdc $(clock_views).spef flow/clock_tables.tcl flow/libraries.tcl
 	@rm -f $@
 	env CORNER=$* CHECKS_DB=$< CHECKS_SDC=$(clock_views)_func.sdc CHECKS_SPEF=$(clock_views).spef CHECKS_TABLES=$@ \
 	  $(call checks_pnr,flow/clock_tables.tcl) > $(CHECKS_DIR)/clock_$*.log 2>&1
