@@ -573,12 +573,12 @@ compare_release:
 # LANDING CHECKS AND SIGN-OFF
 # ci is the project's test command. Each step runs even after another fails,
 # and the run ends with a count of passed and failed steps. The bench and
-# frozen checks of eco1, eco2 and the grade go side by side in one step, each
-# in its own log (CI_DIR/logs/bench_and_frozen_NAME.log), so that CI runs in
-# about three quarters of an hour.
+# frozen checks of the four revisions and the grade go side by side in one
+# step on 3 cores each, each in its own log
+# (CI_DIR/logs/bench_and_frozen_NAME.log), so that CI runs in under an hour.
 SIGNOFF_CONFIG := signoff/cherkasy_reg.toml
 CI_DIR := build/ci
-CI_BENCHES := eco1 eco2 $(GRADE)
+CI_BENCHES := eco1 eco2 eco3 eco4 $(GRADE)
 
 .PHONY: ci signoff unit ci_benches $(CI_BENCHES:%=ci_bench_%)
 
@@ -586,7 +586,7 @@ ci_benches: $(CI_BENCHES:%=ci_bench_%)
 
 $(CI_BENCHES:%=ci_bench_%): ci_bench_%:
 	@mkdir -p $(CI_DIR)/logs
-	@$(call signoff_target,$*) --only lock,design,bench,frozen -j 4 --out $(CI_DIR)/$* \
+	@$(call signoff_target,$*) --only lock,design,bench,frozen -j 3 --out $(CI_DIR)/$* \
 	  > $(CI_DIR)/logs/bench_and_frozen_$*.log 2>&1 || { tail -n 25 $(CI_DIR)/logs/bench_and_frozen_$*.log; exit 1; }
 	@tail -n 1 $(CI_DIR)/logs/bench_and_frozen_$*.log
 
@@ -604,12 +604,13 @@ ci:
 	  'flow_to_gds_and_equivalence|$(MAKE) flow' \
 	  'equivalence_fault_test|$(PYTHON) -m pytest -q tests/equiv' \
 	  'early_signoff|signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j 6 --out $(CI_DIR)/early' \
-	  'eco_model_and_warp_tests|$(MAKE) eco1_tests eco2_tests' \
+	  'eco_model_and_warp_tests|$(MAKE) eco1_tests eco2_tests eco3_tests eco4_tests' \
 	  'eco_revisions_and_equivalence|$(MAKE) eco1 eco2' \
+	  'stepping_revisions_equivalence_and_spare_checks|$(MAKE) eco3 eco4' \
 	  'eco_bad_patches|$(MAKE) eco_bad_patches' \
 	  'speed_grade_flow_to_gds_and_equivalence|$(MAKE) $(GRADE)' \
 	  'speed_grade_early_signoff|signoff run signoff/$(GRADE).toml --early $(GRADE_BUILD)/place.def -j 6 --out $(CI_DIR)/$(GRADE)_early' \
-	  'eco1_eco2_and_speed_grade_signoff_bench_and_frozen|$(MAKE) -k -j 3 --no-print-directory ci_benches'
+	  'revisions_and_speed_grade_signoff_bench_and_frozen|$(MAKE) -k -j 5 --no-print-directory ci_benches'
 
 # SIGN-OFF
 # Every revision of the 125 MHz part and the speed grade is built to GDS and
@@ -619,15 +620,16 @@ ci:
 # run has ended. The release bars leave the kit's extra DRC rules out, and
 # each run then peaks at 20 to 25 GB of resident memory summed over its
 # processes, shared pages counted in each (r30), so two go side by side and
-# nothing else. The extra rules have targets of their own (below), since
-# they add about 3.5 hours a run. With --record the runs go one after the
-# other, since each writes runs/signoff.csv.
+# nothing else: the six levels go in three pairs. The extra rules have
+# targets of their own (below), since they add about 3.5 hours a run. With
+# --record the runs go one after the other, since each writes
+# runs/signoff.csv.
 SIGNOFF_ARGS ?= --release
-SIGNOFF_RUNS := base $(ECO_REVISIONS) $(GRADE)
-SIGNOFF_GROUPS := "base eco1" "eco2 $(GRADE)"
+SIGNOFF_RUNS := base $(REVISIONS) $(GRADE)
+SIGNOFF_GROUPS := "base eco1" "eco2 $(GRADE)" "eco3 eco4"
 SIGNOFF_CORES := 4
 signoff_folder = $(if $(filter base,$(1)),$(BUILD),$(if $(filter $(GRADE),$(1)),$(GRADE_BUILD),$(BUILD)/$(1)))
-signoff_rtl = $(if $(filter base,$(1)),$(RTL),$(if $(filter $(GRADE),$(1)),$(addprefix $(GRADE_SOURCES)/,$(RTL)),$(addprefix $(BUILD)/$(1)/src/,$(RTL))))
+signoff_rtl = $(if $(filter base,$(1)),$(RTL),$(if $(filter $(GRADE),$(1)),$(addprefix $(GRADE_SOURCES)/,$(RTL)),$(if $(filter $(STEPPING_REVISIONS),$(1)),$(call design_files,$(BUILD)/$(1)/design.json),$(addprefix $(BUILD)/$(1)/src/,$(RTL)))))
 signoff_target = signoff run $(if $(filter $(GRADE),$(1)),signoff/$(GRADE).toml -D build=$(GRADE_BUILD) -D release_build=$(BUILD),$(SIGNOFF_CONFIG) -D build=$(BUILD) -D variant=$(1))
 signoff_wait = $(if $(findstring --record,$(SIGNOFF_ARGS)),wait $$!;)
 peak_memory = $(PYTHON) scripts/peak_memory.py --out $(1) --
@@ -640,9 +642,16 @@ own_checks = $(if $(filter $(GRADE),$(1)),env CLK_PERIOD_NS=7.0 )$(MAKE) -k -f t
   $(if $(filter $(GRADE),$(1)),grade_checks CLOCK_CHECK_ARGS="$(GRADE_CLOCK_CHECK)",checks) clock_tables \
   CHECKS_FROM=$(call signoff_folder,$(1)) CHECKS_DIR=build/checks/$(1) RTL="$(call signoff_rtl,$(1))"
 
-$(foreach revision,$(ECO_REVISIONS),$(eval $(call revision_handoff,$(revision))))
+$(foreach revision,$(REVISIONS),$(eval $(call revision_handoff,$(revision))))
 
-signoff: flow handoff $(ECO_REVISIONS) $(addprefix handoff_,$(ECO_REVISIONS)) $(GRADE)_handoff
+# A stepping hands off its list of spare cells too.
+$(STEPPING_REVISIONS:%=handoff_%): handoff_%: $(BUILD)/%/handoff/spares.txt
+
+$(STEPPING_REVISIONS:%=$(BUILD)/%/handoff/spares.txt): $(BUILD)/%/handoff/spares.txt: $(BUILD)/%/spares_check.txt
+	@mkdir -p $(@D)
+	@cp $(BUILD)/$*/spares.txt $@
+
+signoff: flow handoff $(REVISIONS) $(addprefix handoff_,$(REVISIONS)) $(GRADE)_handoff
 	@mkdir -p build/signoff
 	@for group in $(SIGNOFF_GROUPS); do \
 	  for run in $$group; do \
@@ -663,16 +672,22 @@ signoff: flow handoff $(ECO_REVISIONS) $(addprefix handoff_,$(ECO_REVISIONS)) $(
 	$(foreach run,$(SIGNOFF_RUNS),echo "checks: $(run)"; $(call own_checks,$(run)) || status=1;) \
 	exit $$status
 
+# The stepping alone, eco3 and eco4 side by side, with their own checks.
+.PHONY: signoff_steppings
+signoff_steppings:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_RUNS="$(STEPPING_REVISIONS)" SIGNOFF_GROUPS='"$(STEPPING_REVISIONS)"'
+
 # The kit's extra DRC rules, which the release bars leave out, on one level
-# (signoff_extra_rules_NAME) or on all four (signoff_extra_rules), each
-# target building what it judges first. A run takes about 3.5 hours, set by
-# one single-core job of the extra rules, and peaks at 16.3 GB on 3 cores
-# (r31). Its other jobs fit beside that one on 3 cores, so more cores only
-# add memory. Two runs fit side by side and three do not (r31), so the four
-# go in two pairs, about 7 hours in all.
+# (signoff_extra_rules_NAME), on eco3 and eco4 (signoff_extra_rules_steppings)
+# or on all six (signoff_extra_rules), each target building what it judges
+# first. A run takes about 3.5 hours, set by one single-core job of the
+# extra rules, and peaks at 16.3 GB on 3 cores (r31). Its other jobs fit
+# beside that one on 3 cores, so more cores only add memory. Two runs fit
+# side by side and three do not (r31), so the levels go in pairs, about 3.5
+# hours for the steppings and 10.5 hours for all six.
 EXTRA_RULES := $(addprefix signoff_extra_rules_,$(SIGNOFF_RUNS))
 EXTRA_RULES_CORES := 3
-.PHONY: signoff_extra_rules $(EXTRA_RULES) $(addprefix extra_rules_run_,$(SIGNOFF_RUNS))
+.PHONY: signoff_extra_rules signoff_extra_rules_steppings $(EXTRA_RULES) $(addprefix extra_rules_run_,$(SIGNOFF_RUNS))
 extra_rules_needs = $(if $(filter base,$(1)),gds,$(if $(filter $(GRADE),$(1)),$(GRADE),$(1)))
 
 $(EXTRA_RULES): signoff_extra_rules_%:
@@ -694,3 +709,7 @@ signoff_extra_rules:
 	@status=0; for group in $(SIGNOFF_GROUPS); do \
 	  $(MAKE) --no-print-directory -k -j 2 $$(for run in $$group; do echo extra_rules_run_$$run; done) || status=1; \
 	done; exit $$status
+
+signoff_extra_rules_steppings:
+	@$(MAKE) --no-print-directory $(STEPPING_REVISIONS)
+	@$(MAKE) --no-print-directory -k -j 2 $(addprefix extra_rules_run_,$(STEPPING_REVISIONS))
