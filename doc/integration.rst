@@ -45,25 +45,85 @@ The SDC files are written from the loaded design, so the port budgets name the r
 Revisions
 ---------
 
-The block ships in three revisions with the same outline, pins, supply grid, clock tree and port budgets, so the chip can take any of them without a change to its floorplan, its grid or its constraints. What is seen at the ports differs only as the interface specification says:
+The block ships in three revisions, and the next stepping adds two more. All five have the same outline, pins, supply grid, clock tree and port budgets, so the chip can take any of them without a change to its floorplan, its grid or its constraints. What is seen at the ports differs only as the interface specification says:
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
      - Starts from
+     - ID
      - Change seen at the ports
    * - base
      - RTL freeze
+     - 0x43524701
      -
    * - eco1
      - the base's routed database
+     - 0x43524701
      - Warped pixels are rounded half up and saturated at 255 instead of truncated and wrapped.
    * - eco2
      - eco1's routed database
+     - 0x43524701
      - As eco1, and FLAGS bit 4 (LOW_WEIGHT_COUNT) is a sticky flag instead of a reserved bit.
+   * - eco3
+     - eco2's routed database
+     - 0x43524702
+     - As eco2, with the revision code in ID bits 7:0.
+   * - eco4
+     - eco3's routed database, in metal alone
+     - 0x43524703
+     - As eco3, and FLAGS bit 4 is set below 12 blocks of nonzero weight instead of 16.
 
-The ECO revisions add 41 and 40 cells and move none, so their views differ from the base's only inside the block. The ID register reads the same value in all three, so software cannot tell the revisions apart from it. The chip must take the netlist, SPEF and Liberty views of the revision that it builds, because the eco2 views carry the new flag's flops on the scan chains (chains of up to 2,291 flops) and the eco1 views its new rounding logic.
+eco1 and eco2 add 41 and 40 cells and move none, so their views differ from the base's only inside the block. ID reads the same word in the base, eco1, eco2 and the speed grade, so software cannot tell these apart from it. The chip must take the netlist, SPEF and Liberty views of the revision that it builds, because the eco2 views carry the new flag's flops on the scan chains (chains of up to 2,291 flops) and the eco1 views its new rounding logic.
+
+Stepping eco3 and eco4
+----------------------
+
+eco3 and eco4 are the next stepping of the 125 MHz part. eco3 is an all-layer change on eco2's routed database that adds spare cells and the revision code, and eco4 is a metal-only change on eco3. Their layouts are built (run r33), and their sign-off (run r34) is pending, so neither revision is released yet.
+
+Neither revision changes a port, a pin, the outline, the supply grid, the clock tree or a port budget. eco3 changes ID bits 7:0 alone. eco4 changes them again and lowers the threshold of FLAGS bit 4, as the table above gives it (the interface specification, section Identification). Both keep eco2's function otherwise.
+
+``make handoff_eco3`` and ``make handoff_eco4`` write the same views as the other revisions below build/cherkasy_reg/eco3/ and build/cherkasy_reg/eco4/. Each also writes handoff/spares.txt, the list of spare cells, which a later metal-only change needs.
+
+Spare list
+~~~~~~~~~~
+
+The list has one line for each of the 1,274 cells of the 98 spare modules, after a header line that names the columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - instance
+     - Instance name in the netlist and the DEF
+   * - master
+     - Cell master
+   * - module
+     - Module name, its grid column and row (such as 02_01)
+   * - x_um, y_um
+     - Placed origin of the cell in um, in the block's coordinates
+   * - state
+     - free, used or tie
+
+A free cell is a spare gate with its inputs on its module's tie nets and its output open, or a spare antenna diode with its pin unconnected. A used cell is a spare that a change has taken, and eco4's list marks the four that it took. A tie cell is a tie-low that holds its module's spare inputs, at most 8 of them. The list leaves out the 16 tie cells of the revision code, u_register_file.u_revision_code.pair[N].high and .low for bit N, which sit in abutting pairs next to the read data flops. A bit flips when its read input moves from one cell of its pair to the other.
+
+The modules hold no flip-flop, so a change that needs a register needs a base-layer change.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+We make a metal-only change in these steps, as for eco4. ``make eco4`` runs them in order.
+
+1. An RTL patch in eco/NAME, with the bench's patch beside it, on the start revision's sources. make applies the patches in order to a copy, which takes its own source list.
+2. Synthesis of the patched copy.
+3. The netlist patch against the start's routed netlist, with the revision code's cells as sources of their own and further vectors where a change shows only rarely.
+4. The mapping of that patch onto the start's free spares, which writes a patch of connections alone, a report of each spare that it takes and each net that it rewires, and the new spare list.
+5. The ECO stage on the start's routed database with ECO_METAL_ONLY=1, which stops rather than add, delete or move a cell, a fanout buffer and an antenna diode included.
+6. The spare check on the new layout, with the revision code that the change must read.
+7. Equivalence of the routed netlist to the patched RTL.
+8. Sign-off with a frozen table that keeps base_layers against the start's final layout, and a cells_added goal of 0.
 
 Placement
 ---------

@@ -5,7 +5,7 @@ Cherkasy-REG takes a reference tile and a test tile of 128 x 128 pixels on two i
 
 This document gives what is seen at the ports and registers. The arithmetic that decides each warped pixel and record word is in the plan (:doc:`plan`), and the Python reference model follows it bit for bit.
 
-The block has three revisions. The base is the design as first built. Revision eco1 is the base with the warped pixels rounded half up and saturated at 255 instead of truncated. Revision eco2 is eco1 with a sticky flag in FLAGS bit 4 that records a fit pass with fewer than 16 blocks of nonzero weight. Ports, streams and every other register are the same in all three. Where the revisions differ, this document names them.
+The block has three released revisions. The base is the design as first built. Revision eco1 is the base with the warped pixels rounded half up and saturated at 255 instead of truncated. Revision eco2 is eco1 with a sticky flag in FLAGS bit 4 that records a fit pass with too few blocks of nonzero weight. The next stepping adds two revisions. Revision eco3 is eco2 with a revision code in the ID register, and revision eco4 is eco3 with the next code and a lower threshold for the flag. The speed grade cherkasy_reg_143 has the function of eco2. Ports, streams and every other register are the same in all of them. Where the revisions differ, this document names them.
 
 Ports
 -----
@@ -183,7 +183,7 @@ Warped pixels
 
 For each tile pair that is not dropped, 16,384 warped pixels leave on wrp_tdata in raster order (x fastest), one per transfer, with wrp_tlast on the last. The value of each pixel is given by the plan. The record follows the last pixel.
 
-The last step of each pixel's value differs between the revisions (warp engine, section Output byte). With V the exact filter sum in units of 2^-18, the base sends 0 for a negative V and otherwise floor(V / 2^18) mod 256, so results of 256 and more wrap. Revisions eco1 and eco2 send min(255, max(0, floor((V + 2^17) / 2^18))). The timing of the stream is the same in all revisions.
+The last step of each pixel's value differs between the revisions (warp engine, section Output byte). With V the exact filter sum in units of 2^-18, the base sends 0 for a negative V and otherwise floor(V / 2^18) mod 256, so results of 256 and more wrap. Revisions eco1 to eco4 and the speed grade send min(255, max(0, floor((V + 2^17) / 2^18))). The timing of the stream is the same in all revisions.
 
 Record
 ~~~~~~
@@ -248,8 +248,8 @@ The register file sits on axi_clk. Addresses are byte addresses, and bits 1:0 of
    * - 0x000
      - ID
      - RO
-     - 0x43524701
-     - Identification word
+     - by revision
+     - Identification word. Bits 31:8 read 0x435247, and bits 7:0 are the revision code (section Identification).
    * - 0x004
      - CONTROL
      - RW
@@ -274,7 +274,7 @@ The register file sits on axi_clk. Addresses are byte addresses, and bits 1:0 of
      - FLAGS
      - RW1C
      - 0x00000000
-     - Sticky flags, each cleared by writing 1. Bit 0 REF_FRAMING, bit 1 TST_FRAMING, bit 2 FIT_DEGENERATE, bit 3 FIT_ABORTED. Bit 4 is LOW_WEIGHT_COUNT in revision eco2, and in the base and eco1 it is reserved and reads 0. Bits 31:5 read 0.
+     - Sticky flags, each cleared by writing 1. Bit 0 REF_FRAMING, bit 1 TST_FRAMING, bit 2 FIT_DEGENERATE, bit 3 FIT_ABORTED. Bit 4 is LOW_WEIGHT_COUNT in the revisions that have the flag (section Identification), and elsewhere it is reserved and reads 0. Bits 31:5 read 0.
    * - 0x018
      - TILE_COUNT
      - RO
@@ -328,20 +328,52 @@ The register file sits on axi_clk. Addresses are byte addresses, and bits 1:0 of
 
 STATUS and the LAST registers belong to the core. They read 0 while the core is in reset, and they keep their values through a register reset. FIT_DEGENERATE and FIT_ABORTED are set from record word 7 when a record is sent, together with the increment of TILE_COUNT. The framing flags and DROP_COUNT change when a pair is dropped.
 
+Identification
+~~~~~~~~~~~~~~
+
+ID is a constant of each revision and of the speed grade. A register reset leaves it as it is, and a write to it has no effect. Bits 7:0 are the revision code, which the chip's software reads to tell the revisions apart. The table also gives the threshold of LOW_WEIGHT_COUNT, the number of blocks of nonzero weight below which a pass sets FLAGS bit 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ID
+     - LOW_WEIGHT_COUNT threshold
+   * - base
+     - 0x43524701
+     - none, bit 4 reads 0
+   * - eco1
+     - 0x43524701
+     - none, bit 4 reads 0
+   * - eco2
+     - 0x43524701
+     - 16
+   * - cherkasy_reg_143
+     - 0x43524701
+     - 16
+   * - eco3
+     - 0x43524702
+     - 16
+   * - eco4
+     - 0x43524703
+     - 12
+
+The base, eco1, eco2 and the speed grade read the same word, so software cannot tell them apart from ID.
+
 Low weight count flag
 ~~~~~~~~~~~~~~~~~~~~~
 
-In revision eco2, FLAGS bit 4 (LOW_WEIGHT_COUNT) is set when a pass of the fit ends with fewer than 16 blocks of nonzero weight. Every pass that ends counts, pass 0 included, and each is judged on its own weight count.
+In the revisions that have it, FLAGS bit 4 (LOW_WEIGHT_COUNT) is set when a pass of the fit ends with fewer blocks of nonzero weight than the revision's threshold (section Identification). Every pass that ends counts, pass 0 included, and each is judged on its own weight count.
 
-- The fit runs passes 0 to 5 for every pair that reaches it, unless a pass ends it early (below). Pass 0 weights only the blocks whose confidence reaches CONF_THRESHOLD, so a tile with fewer than 16 such blocks sets the flag in pass 0.
+- The fit runs passes 0 to 5 for every pair that reaches it, unless a pass ends it early (below). Pass 0 weights only the blocks whose confidence reaches CONF_THRESHOLD, so a tile with fewer such blocks than the threshold sets the flag in pass 0.
 - A pass that ends its weight sweep with a weight sum of 0 ends the fit early, with FIT_ABORTED. That pass has 0 blocks of nonzero weight, so it sets the flag. The passes that do not run raise nothing.
 - A degenerate pass, whose parameters are kept, still counts with its own weight count.
-- The flag can be set while the record's inlier count (word 6) is 16 or more, because the inlier count is that of the last pass alone.
+- The flag can be set while the record's inlier count (word 6) reaches the threshold, because the inlier count is that of the last pass alone.
 - A dropped pair never sets the flag, because its fit never completes a pass.
 
 A pass ends at the clk edge that ends its last step (robust affine fit, section Low weight count event, gives the cycles). The pass-end event is high in the clk cycle that ends at that edge and in the next one, so the flag is set either at that edge or at the next clk edge, whichever is also an axi_clk edge. A read accepted at the edge that sets the flag still returns the old value, and a read accepted at any later edge returns 1. A pass ends long before its pair's record, so the flag already shows every pass of a pair when the pair's record increments TILE_COUNT.
 
-Writing 1 to bit 4 of FLAGS clears the flag, and writing 0 leaves it. An event and a clear at the same edge leave it set, and a later pass with fewer than 16 blocks sets it again.
+Writing 1 to bit 4 of FLAGS clears the flag, and writing 0 leaves it. An event and a clear at the same edge leave it set, and a later pass below the threshold sets it again.
 
 The flag keeps its value through a core reset, and a pass that ended at or before the edge at which the core enters reset still sets it, because its event is held for both cycles. A register reset clears the flag, and a pass-end event sampled at any axi_clk edge from the one at which the register domain enters reset to the one at which it leaves reset is lost.
 
@@ -356,7 +388,7 @@ Requests that meet
 - A read and a write of one register accepted in the same cycle: the read returns the value from before the write.
 - A write to CONTROL, CONF_THRESHOLD or CUTOFF_MULTIPLE during a tile pair: the pair in progress keeps the values that the core latched at the start of its reference load, and the new values apply from the next pair.
 - Clearing ENABLE during a pair: the pair runs to its record or its drop, and no new pair starts.
-- A flag set and a clear of the same flag in one cycle: the flag is set. This holds for LOW_WEIGHT_COUNT in eco2 too.
+- A flag set and a clear of the same flag in one cycle: the flag is set. This holds for LOW_WEIGHT_COUNT too.
 - A record and a drop reaching the register file in the same axi_clk cycle cannot happen, because a record and a drop are at least one tile load apart.
 - Reads of the six LAST parameter registers across a record boundary can return words of two different tiles. Software that needs one tile's set reads TILE_COUNT before and after them.
 
@@ -373,10 +405,10 @@ Each reset is synchronized to its own clock, so that it is asserted and released
      - During and after reset
    * - rst_n
      - 4 clk cycles (32 ns)
-     - The tile in progress is dropped without a drop count. ref_tready and tst_tready are low, wrp_tvalid and rec_tvalid are low, the sequence number returns to 0, and both streams' beat counters restart. STATUS and the LAST registers read 0. The register file keeps its contents and answers reads. In eco2, LOW_WEIGHT_COUNT keeps its value, and a fit pass that ended at or before the edge at which the core enters reset still sets it.
+     - The tile in progress is dropped without a drop count. ref_tready and tst_tready are low, wrp_tvalid and rec_tvalid are low, the sequence number returns to 0, and both streams' beat counters restart. STATUS and the LAST registers read 0. The register file keeps its contents and answers reads. Where FLAGS bit 4 is LOW_WEIGHT_COUNT, the flag keeps its value, and a fit pass that ended at or before the edge at which the core enters reset still sets it.
    * - axi_rst_n
      - 4 axi_clk cycles (64 ns)
-     - The AXI ports are not ready and drive no valid response, and every register of the register file returns to its reset value, so ENABLE becomes 0 and, in eco2, LOW_WEIGHT_COUNT becomes 0. s_axi_arready is high in the first cycle after the reset ends, so a read offered then is accepted in that cycle. s_axi_awready and s_axi_wready rise in the cycle after both valids are seen, so a write offered then is accepted one axi_clk cycle later. The core finishes the pair in progress on the configuration that it latched, sends its record, and starts no new pair. Records, drops and, in eco2, pass-end events during the reset are not counted.
+     - The AXI ports are not ready and drive no valid response, and every register of the register file returns to its reset value, so ENABLE becomes 0 and LOW_WEIGHT_COUNT, where a revision has it, becomes 0. s_axi_arready is high in the first cycle after the reset ends, so a read offered then is accepted in that cycle. s_axi_awready and s_axi_wready rise in the cycle after both valids are seen, so a write offered then is accepted one axi_clk cycle later. The core finishes the pair in progress on the configuration that it latched, sends its record, and starts no new pair. Records, drops and pass-end events during the reset are not counted.
 
 A core reset clears the block's stream state but not the sources'. After rst_n the reference and the test source must both restart at beat 0 of the same tile pair. If one source restarts in mid-tile, the framing rules drop the first pair, but the pairing after it is correct only when both sources lost the same number of tiles.
 

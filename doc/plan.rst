@@ -270,6 +270,132 @@ The chip balances its clock tree to the block's insertion, so the registers' mea
 - The SRAM tree is as short as the tree builder makes it. Stages ahead of its root set the SRAM lead on the registers' mean to 0.9 ns.
 - axi_clk's tree is balanced to clk's insertion at the crossing registers, as in the 125 MHz part.
 
+Stepping eco3 and eco4
+----------------------
+
+The released layouts hold no spare cells, so any change after tapeout needs a full mask set. ID also reads the same word in every released revision, so software cannot tell one from another. The next stepping of the 125 MHz part mends both with two revisions on top of eco2, built as ECOs on routed databases in the way eco1 and eco2 were. The released levels, their source lists and their build stamps stay as they are.
+
+- eco3 is an all-layer stepping on eco2's routed database. It keeps eco2's function, makes ID bits 7:0 a revision code, and adds the spare modules below. eco2's closure, clock tree, pins, macros and TopMetal1 grid carry over.
+- eco4 is a metal-only change on eco3. It sets the next revision code and lowers the threshold of FLAGS bit 4 (the interface specification, section Identification, gives the codes and thresholds). Every cell, fill included, keeps its master and place, and only Metal1 to Metal5 and their vias change.
+- Each RTL change is a patch in eco/ on the sources of the revision before it. eco3's patch adds a source file, so eco3 and eco4 each take their own source list for synthesis, equivalence, bench and sign-off (DR-18).
+
+Revision code
+~~~~~~~~~~~~~
+
+The wrapper ``revision_code`` holds eight pairs of tie cells, an sg13g2_tiehi and an sg13g2_tielo for each bit, and each bit's net comes from one cell of its pair. A bit flips when its read input moves to the other cell of the pair, which changes Metal1, Metal2 and their vias alone. Left to itself the netlist patch would treat the tie outputs as constants, fold the bits that keep their value and drop the unused cell of each pair (DR-15). We therefore keep all 16 cells in the layout, each on a net of its own, and the netlist patch treats them as sources of their own, so the bits whose value does not change still get a read input from their pair.
+
+Spare modules
+~~~~~~~~~~~~~
+
+The mix of a module follows the cells that the netlist patches of eco1 and eco2 added. Each ECO also added two flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added gates
+     - eco1
+     - eco2
+     - In each module
+   * - AOI21, AOI22, AOI221
+     - 8
+     - 8
+     - one sg13g2_a21oi_1
+   * - Inverter
+     - 4
+     - 9
+     - two sg13g2_inv_1
+   * - NAND2, NAND2B
+     - 8
+     - 4
+     - one sg13g2_nand2_1
+   * - NOR2, NOR2B
+     - 5
+     - 4
+     - one sg13g2_nor2_1
+   * - XOR2
+     - 6
+     - 0
+     - one sg13g2_xor2_1
+   * - OAI21
+     - 3
+     - 1
+     - one sg13g2_o21ai_1
+   * - Buffer
+     - 0
+     - 3
+     - one sg13g2_buf_2
+   * - A21O, AND2, NAND3, NAND3B, NOR3, NOR4, OR2, XNOR2, tie-high
+     - 4
+     - 9
+     - none, built from the gates above
+   * - MUX2
+     - 0
+     - 0
+     - one sg13g2_mux2_1
+   * - Antenna diode
+     - 0
+     - 0
+     - one sg13g2_antennanp
+
+In eco2's netlist the _1 size is the most used of each of these gates, so the spares take it. The buffer, which the mapping takes where a net would pass the fanout limit, is sg13g2_buf_2. Neither ECO added a MUX2, but built from the other gates it takes three NAND2 and an inverter, more than a module holds, so each module has one. The buffer and the diode let a metal-only change do what the ECO stage would otherwise do with new cells (DR-14). Three sg13g2_tielo hold the module's 18 gate inputs, at most 8 each, which gives 13 cells a module. Spare outputs stay open.
+
+The modules hold no flip-flop. We have not tried an unclocked, unchained spare flop through sign-off's equivalence, timing and scan checks, so we cannot show that those checks take it without an exception that hides a real endpoint. The modules are therefore combinational, and a later change that needs a register needs a base-layer change.
+
+Grid
+~~~~
+
+Module points lie every 200 um in both directions over the core, the first 100 um in from its west and south edges. A point is kept where a box reaching 25 um from it each way is clear of the macros with their halos, the gap, the ECO room and the core edge. A point that is not clear tries places 50 um away and then 100 um away, to the west, east, south and north in that order, and takes the first that is clear and lies 150 um or more from every module already set. A point with no such place is dropped. eco2's layout takes 98 modules in this way, 1,274 cells, about 1.1% of its placed instances. The spare check holds every standard cell within 300 um of a module centre, which is the reach of the mapping below.
+
+Spare insertion
+~~~~~~~~~~~~~~~
+
+The netlist patch makes only cells that feed a changed register, so spare insertion is a step of its own (DR-16). It runs on eco2's routed database before eco3's netlist patch. It sets each module at its point, ties the inputs, and legalizes the new cells with every start cell locked, so no start cell moves. The same step places the revision code's 16 tie cells under the names that synthesis gives them, each pair abutting in one row, in the free sites nearest the read data flops of ID bits 7:0. The netlist patch then finds the cells by name and takes all eight read inputs from the pair nets. The step routes the new cells, puts the fill back and writes the list of spare instances.
+
+Bounds of the stepping
+~~~~~~~~~~~~~~~~~~~~~~
+
+eco3 lies outside the two ECOs whose size the specification bounds at 150 cells (DR-17). Its own bound is the spares, the revision code and the code's read logic. Like those ECOs, it moves at most 1% of the instances. eco4 adds, deletes and moves no cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cells
+   * - Spare modules, 98 of 13 cells
+     - 1,274
+   * - Tie cells of the revision code
+     - 16
+   * - Read logic of the eight ID bits, at most 12 cells a bit
+     - 96
+   * - Cells that eco3 may add
+     - 1,386
+   * - Start cells that eco3 may move, 1% of eco2's 114,462 placed instances
+     - 1,144
+   * - Cells that eco4 may add
+     - 0
+
+Metal-only change of eco4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+eco4's netlist patch moves bit 0's read input from one cell of pair 0 to the other as a single connection, since the patch finds such a move between source cells. The new gates of the low-weight compare are then mapped onto eco3's free spares by a script that names every spare instance that it takes and every net that it rewires.
+
+- A new cell first reuses, in place, a cell of its own master that the patch deletes and that lies within reach. Otherwise it takes a spare from the nearest free module within the mapping's reach.
+- A master that no module holds is built from the modules' gates, such as an AND3 from a NAND2, an inverter and a NOR2.
+- The mapping fails where a needed master has no free spare within that reach.
+- A deleted cell that no new cell reuses stays placed with its output open.
+
+The ECO stage has a metal-only mode for this (DR-14), set by ECO_METAL_ONLY, whose default leaves eco1 and eco2 as released. In this mode the stage keeps the fill and every cell where they are and applies connections alone. It stops where a cell would be added, deleted or moved, and where a net would need a fanout buffer or an antenna diode, so that the mapping takes a spare buffer or diode or a nearer gate instead. Sign-off's frozen table on eco4 keeps base_layers against eco3's layout, together with the ports, pins, pin order, outline, clock tree and TopMetal1 grid.
+
+Rare changes
+~~~~~~~~~~~~
+
+The netlist patch matches the start's netlist against the new synthesis on 65,536 random vectors. The pass-end decode that eco4 changes shows its change in only 5 of them at the hold flop and in none at FLAGS bit 4, and with these vectors alone the patch missed FLAGS bit 4. The patch of a stepping therefore draws 16,384 further vectors that repeat the decode's input values where the change shows, with every other input random.
+
+Timing of the stepping
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both revisions are held to the specification's limits at 125 MHz, and every path that they leave alone keeps eco2's margin. The paths that change are the read of ID bits 7:0 and, in eco4, the low-weight compare between the fit's weight count and the pass-end flop on clk, which lies away from the worst path classes and whose spare gates may sit as far from it as the mapping's reach. The stepping's layouts are run r33. Their sign-off, run r34, is pending, so the stepping's timing is not yet signed off.
+
 Verification
 ------------
 
