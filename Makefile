@@ -160,6 +160,16 @@ $(BUILD)/final_classes.txt: $(BUILD)/final_func.summary.txt
 $(BUILD)/%_classes.txt: $(BUILD)/%.odb flow/class_report.tcl
 	$(call run,$*_classes,env STAGE=$* $(call pnr_stage_command,flow/class_report.tcl,clocked,STA-9764$(comma)DRT-9890))
 
+# SLACK BY ENDPOINT
+# make endpoints FROM=FOLDER ENDPOINTS='PIN ...' writes the setup and hold
+# slack of each pin of a routed layout to FOLDER/endpoints.txt, for the run
+# records of the revisions.
+.PHONY: endpoints
+endpoints:
+	@test -n "$(FROM)" -a -n "$(ENDPOINTS)" || { echo "endpoints: FROM and ENDPOINTS name nothing"; exit 1; }
+	$(call run_in,$(FROM),endpoints,env BUILD_DIR=$(FROM) ENDPOINTS='$(ENDPOINTS)' OUT=$(FROM)/endpoints.txt $(call pnr_stage_command,flow/endpoint_report.tcl,clocked,STA-9764))
+	@cat $(FROM)/endpoints.txt
+
 # GDS AND PICTURES
 gds: $(BUILD)/final.gds
 
