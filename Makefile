@@ -505,6 +505,22 @@ spares_check_command = $(PYTHON) scripts/check_spares.py --def $(BUILD)/$(1)/fin
 
 $(STEPPING_REVISIONS): %: $(BUILD)/%/spares_check.txt
 
+# eco4's layers against eco3's: every cell instance but the vias is the
+# same in both, and the shapes that differ give the masks of the change.
+layers_command = $(PYTHON_EXE) scripts/compare_layers.py --before $(BUILD)/eco3/final.gds --after $(BUILD)/eco4/final.gds \
+  --tech $(PLATFORM)/sg13g2.lyt
+
+eco4: $(BUILD)/eco4/layers.txt
+
+$(BUILD)/eco4/layers.hash: $(BUILD)/eco4/final.gds FORCE
+	$(call stamp,$(BUILD)/eco3/final.gds $(BUILD)/eco4/final.gds scripts/compare_layers.py,$(layers_command))
+
+$(BUILD)/eco4/layers.txt: $(BUILD)/eco4/layers.hash
+	@echo "check: scripts/compare_layers.py on eco3/final.gds and eco4/final.gds"
+	@$(layers_command) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -n 1 $@
+
 $(STEPPING_REVISIONS:%=$(BUILD)/%/spares_check.hash): $(BUILD)/%/spares_check.hash: $(BUILD)/%/final.odb FORCE
 	$(call stamp,$(BUILD)/$*/final.def $(BUILD)/$*/spares.txt scripts/check_spares.py,$(call spares_check_command,$*))
 
