@@ -34,3 +34,4 @@ Each row is a run that decided something. WNS and TNS are setup in func at the s
    r30-release
    r31-extra-rules
    r32-extra-rules-eco1
+   r33-stepping-layouts

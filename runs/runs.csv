@@ -31,3 +31,4 @@ r23-extra-rules,327eaec,the kit's extra DRC rules on eco1 (failed run),,,,,,,,"m
 r30-release,e0af44e,sign-off of the four levels with the release bars,0.339,0.000,0.190,0.060,0,0,2857138,"release 1.1 (slack and area columns are the grade's): SIGNOFF PASS on base (30 checks), eco1 (31), eco2 (31) and cherkasy_reg_143 (31) from one make signoff on a clean checkout in 3 h 18 min, peaks 20.0 to 25.0 GB a run; the 1.0 netlists and DEFs equal r22's byte for byte; own checks pass on all four layouts"
 r31-extra-rules,78ecbd3,"the kit's extra DRC rules on the base, eco2 and the grade",,,,,,0,,"862 rules with no marker on the released base, eco2 and grade layouts, 3.5 h and 16.2 GB a run on 3 cores; eco1 ended by hand at the start (four runs would not fit), and a guard ended the grade's first run when three ran side by side"
 r32-extra-rules-eco1,a5d5dc7,the kit's extra DRC rules on eco1,,,,,,0,,"862 rules with no marker on eco1's release layout, run alone in 3 h 34 min and 16.2 GB on 3 cores; job 0 finished in 12,386 s, so every level that ships is judged on the extra rules"
+r33-stepping-layouts,599b59a,"eco3 and eco4: spare insertion, netlist patches, mapping onto spares and the metal-only stage",1.032,0.000,0.129,0.065,0,0,2872942,"98 spare modules of 13 cells and the revision code in eco3 (1,379 cells added to eco2, bound 1,386, none moved); eco4 in 21 connections on Metal1 to Metal5 and Via1 to Via4, no cell added; spare check 30 of 30 on both; read data setup down by up to 0.61 ns to +3.665 ns, block figures as eco2"
