@@ -144,7 +144,7 @@ foreach point $points {
   set count 0
   for {set first 0} {$first < [llength $inputs]} {incr first $tie_fanout} {
     set tie [new_inst $tie_master spare_${module}_tie_$count]
-    set net [new_net spare_${module}_tie_$count]
+    set net [new_net spare_${module}_tie_${count}_net]
     [$tie findITerm L_LO] connect $net
     foreach iterm [lrange $inputs $first [expr {$first + $tie_fanout - 1}]] { $iterm connect $net }
     $tie setLocation $x $y
