@@ -602,6 +602,24 @@ def data_pins(design, name):
     return result
 
 
+def readers(design, nets):
+    """The loads that nets reach through logic: (net, instance or "port", pin) for every load that is no gate."""
+    work = [net for net in nets if not isinstance(net, tuple)]
+    reached = set(work)
+    while work:
+        net = work.pop()
+        for name, pin in design.loads.get(net, []):
+            if name != "port" and design.kind[name] == "comb":
+                master, pins = design.netlist.instances[name]
+                for output in design.library.outputs(master):
+                    target = pins.get(output)
+                    if target is not None and not isinstance(target, tuple) and target not in reached:
+                        reached.add(target)
+                        work.append(target)
+            else:
+                yield net, name, pin
+
+
 # RARE CHANGES
 # A change behind a rare decode (a pass-end event, say) shows in a few of the
 # random vectors at one register and in none at another register that reads
@@ -848,23 +866,8 @@ class Patcher:
             if kind == "register" and name not in self.old.kind:
                 master, pins = self.new.netlist.instances[name]
                 work += [pins[p] for p in self.new.library.outputs(master) if p in pins and not isinstance(pins[p], tuple)]
-        reached = set(work)
-        found = []
-        while work:
-            net = work.pop()
-            for name, pin in self.new.loads.get(net, []):
-                if name == "port":
-                    continue
-                kind = self.new.kind[name]
-                if kind == "comb":
-                    master, pins = self.new.netlist.instances[name]
-                    for output in self.new.library.outputs(master):
-                        target = pins.get(output)
-                        if target is not None and not isinstance(target, tuple) and target not in reached:
-                            reached.add(target)
-                            work.append(target)
-                elif kind in ("register", "blackbox") and pin in data_pins(self.new, name):
-                    found.append((name, pin))
+        found = [(name, pin) for _, name, pin in readers(self.new, work)
+                 if name != "port" and self.new.kind[name] in ("register", "blackbox") and pin in data_pins(self.new, name)]
         return sorted(set(found))
 
     def run(self):
@@ -1120,29 +1123,16 @@ class Patcher:
     def readers_agree(self, gate):
         """Every paired register and macro input that the gate reaches has the new netlist's value."""
         master, pins = self.old.netlist.instances[gate]
-        work = [pins[p] for p in self.old.library.outputs(master) if p in pins]
-        reached = set(work)
-        while work:
-            net = work.pop()
-            for name, pin in self.old.loads.get(net, []):
-                if name == "port":
-                    if not np.array_equal(self.old.value(net), self.new.value(net)):
-                        return False
-                    continue
-                kind = self.old.kind[name]
-                if kind == "comb":
-                    master, pins = self.old.netlist.instances[name]
-                    for output in self.old.library.outputs(master):
-                        target = pins.get(output)
-                        if target is not None and not isinstance(target, tuple) and target not in reached:
-                            reached.add(target)
-                            work.append(target)
-                elif kind in ("register", "blackbox"):
-                    if name not in self.new.netlist.instances:
-                        return False
-                    new_net = self.new.netlist.instances[name][1].get(pin)
-                    if new_net is None or not np.array_equal(self.old.value(net), self.new.value(new_net)):
-                        return False
+        for net, name, pin in readers(self.old, [pins[p] for p in self.old.library.outputs(master) if p in pins]):
+            if name == "port":
+                if not np.array_equal(self.old.value(net), self.new.value(net)):
+                    return False
+            elif self.old.kind[name] in ("register", "blackbox"):
+                if name not in self.new.netlist.instances:
+                    return False
+                new_net = self.new.netlist.instances[name][1].get(pin)
+                if new_net is None or not np.array_equal(self.old.value(net), self.new.value(new_net)):
+                    return False
         return True
 
 
