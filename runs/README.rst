@@ -35,3 +35,5 @@ Each row is a run that decided something. WNS and TNS are setup in func at the s
    r31-extra-rules
    r32-extra-rules-eco1
    r33-stepping-layouts
+   r34-stepping-signoff
+   r35-stepping-record
