@@ -37,3 +37,4 @@ Each row is a run that decided something. WNS and TNS are setup in func at the s
    r33-stepping-layouts
    r34-stepping-signoff
    r35-stepping-record
+   r36-stepping-release

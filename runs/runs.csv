@@ -34,3 +34,4 @@ r32-extra-rules-eco1,a5d5dc7,the kit's extra DRC rules on eco1,,,,,,0,,"862 rule
 r33-stepping-layouts,599b59a,"eco3 and eco4: spare insertion, netlist patches, mapping onto spares and the metal-only stage",1.032,0.000,0.129,0.065,0,0,2872942,"98 spare modules of 13 cells and the revision code in eco3 (1,379 cells added to eco2, bound 1,386, none moved); eco4 in 21 connections on Metal1 to Metal5 and Via1 to Via4, no cell added; spare check 30 of 30 on both; read data setup down by up to 0.61 ns to +3.665 ns, block figures as eco2"
 r34-stepping-signoff,4464828,sign-off of eco3 and eco4 with the release bars,0.888,0.000,0.189,0.062,0,0,2075742,"every check of both passes but the record, which has no row (SIGNOFF FAIL, 30 passed on each); frozen 7 of 7 and 8 of 8 with base_layers; 1,281 and 0 cells added; DRC and LVS clean; own checks pass on both; 4,231 and 4,076 s, peaks 20.8 and 25.5 GB; a first attempt failed on a tie cell and net of one name"
 r35-stepping-record,4464828,the figures of eco3 and eco4 recorded,0.888,0.000,0.189,0.062,,,2075742,"15 figures a variant written to runs/signoff.csv with --record on the figure checks alone, from a checkout of its own each; equal to r34's"
+r36-stepping-release,3a578fd,release runs of eco3 and eco4 after the record,0.888,0.000,0.189,0.062,0,0,2075742,"SIGNOFF PASS with --release on eco3 (31 checks, 3,901 s, 21.7 GB) and eco4 (31 checks, 4,098 s, 20.9 GB); eco4's first run was ended by the kernel for lack of memory beside a CI run and passed when run again"
