@@ -166,7 +166,7 @@ Pixel beats
 
 A tile is 128 rows of 128 pixels, 8 bits each, sent in raster order as 2,048 beats of 64 bits, 16 beats a row. Beat b (0 to 2,047) carries row y = b div 16 and pixels x = 8 (b mod 16) to 8 (b mod 16) + 7, pixel x in bits 8 (x mod 8) + 7 to 8 (x mod 8). tlast is high on beat 2,047 alone.
 
-The reference stream accepts a beat in every cycle of a reference load. The test stream fills two strip buffers of 16 rows and writes each beat as two words, so tst_tready is high at most every other cycle.
+The reference stream accepts a beat in every cycle of a reference load. The test stream fills two strip buffers of 16 rows and writes each beat as two words, so tst_tready is high at most every other cycle. The test stream takes only strips 0 and 1 of a tile (512 beats) before its pair's matching begins, which needs the pair's whole reference tile, so the reference source must not wait for the test stream to finish a tile.
 
 Framing
 ~~~~~~~
@@ -176,7 +176,7 @@ Each input stream counts its beats from the first beat after reset or after the 
 - Early tlast: tlast arrives on beat k < 2,047. That beat ends the tile, which is marked bad.
 - Late tlast: beat 2,047 arrives without tlast. The tile is marked bad, and every further beat is accepted and discarded up to and including the next beat with tlast.
 
-The n-th reference tile after reset is paired with the n-th test tile after reset. A pair in which either tile is bad is dropped: it produces no warped pixels and no record, it consumes its sequence number, it raises the framing flag of the stream that was bad, and it increments DROP_COUNT. Both streams then carry on with the next pair. A pair is dropped only after both of its tiles have been taken in through their tlast.
+The n-th reference tile after reset is paired with the n-th test tile after reset. A pair in which either tile is bad is dropped: it produces no warped pixels and no record, it consumes its sequence number, it raises the framing flag of the stream that was bad, and it increments DROP_COUNT. Both streams then carry on with the next pair. A pair is dropped only after both of its tiles have been taken in through their tlast. DROP_COUNT and the framing flags change at an axi_clk edge 2 to 5 clk cycles after the later tlast is transferred.
 
 Warped pixels
 ~~~~~~~~~~~~~
@@ -235,7 +235,7 @@ The motion of the fit is u(x, y) = a0 / 2^16 + (a1 (x - 63.5) + a2 (y - 63.5)) /
 Registers
 ---------
 
-The register file sits on axi_clk. Addresses are byte addresses, and bits 1:0 of an address are ignored. A write to a read-only or unmapped address is accepted and has no effect, and a read of an unmapped address returns 0. Every response is OKAY. Byte strobes apply to read-write registers byte by byte.
+The register file sits on axi_clk. Addresses are byte addresses, and bits 1:0 of an address are ignored. A write to a read-only or unmapped address is accepted and has no effect, and a read of an unmapped address returns 0. Every response is OKAY. Byte strobes apply byte by byte to the read-write registers and to FLAGS, whose bits are cleared only by a write with s_axi_wstrb[0] high.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +269,7 @@ The register file sits on axi_clk. Addresses are byte addresses, and bits 1:0 of
      - STATUS
      - RO
      - 0x00000000
-     - Bit 0 BUSY: the core is within a tile pair, from the start of its reference load to its last record word or its drop. Bits 31:1 read 0.
+     - Bit 0 BUSY: the core is within a tile pair, from the start of its reference load to its last record word or its drop. A read accepted after one that returned BUSY 0 sees the pair counted in TILE_COUNT or DROP_COUNT. Bits 31:1 read 0.
    * - 0x014
      - FLAGS
      - RW1C
@@ -380,13 +380,13 @@ The flag keeps its value through a core reset, and a pass that ended at or befor
 AXI4-Lite
 ~~~~~~~~~
 
-The slave takes one write and one read at a time. A write is accepted once both its address and its data are valid: s_axi_awready and s_axi_wready rise together for one cycle, the register changes at that edge, and s_axi_bvalid rises in the next cycle and holds until s_axi_bready. A new write is not accepted while a response waits. A read address is accepted while no read data waits. s_axi_rvalid rises in the next cycle with the register's value at the acceptance edge and holds until s_axi_rready.
+The slave takes one write and one read at a time. A write is accepted once both its address and its data are valid: s_axi_awready and s_axi_wready rise together for one cycle, the register changes at that edge, and s_axi_bvalid rises in the next cycle and holds until s_axi_bready. A new write is not accepted while a response waits. A response taken at the edge that sees both valids no longer waits, so s_axi_awready and s_axi_wready rise in the next cycle. A read address is accepted while no read data waits. s_axi_rvalid rises in the next cycle with the register's value at the acceptance edge and holds until s_axi_rready.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
 - A read and a write of one register accepted in the same cycle: the read returns the value from before the write.
-- A write to CONTROL, CONF_THRESHOLD or CUTOFF_MULTIPLE during a tile pair: the pair in progress keeps the values that the core latched at the start of its reference load, and the new values apply from the next pair.
+- A write to CONTROL, CONF_THRESHOLD or CUTOFF_MULTIPLE during a tile pair: the pair in progress keeps the values that the core latched at the start of its reference load, and the new values apply from the next pair. The core latches them at the clk edge one cycle before ref_tready rises for the pair's reference load, so a write done at that edge or later applies from the next pair.
 - Clearing ENABLE during a pair: the pair runs to its record or its drop, and no new pair starts.
 - A flag set and a clear of the same flag in one cycle: the flag is set. This holds for LOW_WEIGHT_COUNT too.
 - A record and a drop reaching the register file in the same axi_clk cycle cannot happen, because a record and a drop are at least one tile load apart.
@@ -408,7 +408,7 @@ Each reset is synchronized to its own clock, so that it is asserted and released
      - The tile in progress is dropped without a drop count. ref_tready and tst_tready are low, wrp_tvalid and rec_tvalid are low, the sequence number returns to 0, and both streams' beat counters restart. STATUS and the LAST registers read 0. The register file keeps its contents and answers reads. Where FLAGS bit 4 is LOW_WEIGHT_COUNT, the flag keeps its value, and a fit pass that ended at or before the edge at which the core enters reset still sets it.
    * - axi_rst_n
      - 4 axi_clk cycles (64 ns)
-     - The AXI ports are not ready and drive no valid response, and every register of the register file returns to its reset value, so ENABLE becomes 0 and LOW_WEIGHT_COUNT, where a revision has it, becomes 0. s_axi_arready is high in the first cycle after the reset ends, so a read offered then is accepted in that cycle. s_axi_awready and s_axi_wready rise in the cycle after both valids are seen, so a write offered then is accepted one axi_clk cycle later. The core finishes the pair in progress on the configuration that it latched, sends its record, and starts no new pair. Records, drops and pass-end events during the reset are not counted.
+     - The AXI ports are not ready and drive no valid response, and every register of the register file returns to its reset value, so ENABLE becomes 0 and LOW_WEIGHT_COUNT, where a revision has it, becomes 0. s_axi_arready is high in the first cycle after the reset ends, so a read offered then is accepted in that cycle. s_axi_awready and s_axi_wready rise in the cycle after both valids are seen, so a write offered then is accepted one axi_clk cycle later. A request already offered when the reset ends is accepted at the end of the first cycle after it. The core finishes the pair in progress on the configuration that it latched, sends its record, and starts no new pair. Records, drops and pass-end events during the reset are not counted.
 
 A core reset clears the block's stream state but not the sources'. After rst_n the reference and the test source must both restart at beat 0 of the same tile pair. If one source restarts in mid-tile, the framing rules drop the first pair, but the pairing after it is correct only when both sources lost the same number of tiles.
 
