@@ -699,10 +699,11 @@ class Patcher:
         self.table = {}
         self.table_key = {}
         self.complement = {}
+        self.removed = sorted(name for name, kind in old.kind.items() if kind == "register" and name not in new.kind)
         full = old.ones.tobytes()
         empty = old.zeros.tobytes()
         for net in sorted(set(old.driver) | set(old.loads)):
-            if self.is_clock(old, net):
+            if self.is_clock(old, net) or old.driver.get(net, ("",))[0] in self.removed:
                 continue
             signature = old.value(net).tobytes()
             if signature in (full, empty):
@@ -879,7 +880,7 @@ class Patcher:
         for name in sorted(self.old.kind):
             kind = self.old.kind[name]
             if kind == "register" and name not in self.new.kind:
-                raise PatchError(f"patch: register {name} of the layout has no pair in the new netlist")
+                continue
             if kind == "blackbox" and name not in self.new.kind \
                     and not any(fnmatch.fnmatchcase(name, pattern) for pattern in self.inserted):
                 raise PatchError(f"patch: {name} of the layout has no pair in the new netlist")
@@ -943,6 +944,7 @@ class Patcher:
         # Where moving one gate input of the layout from a source cell to
         # another gives the new value, the patch moves that input alone.
         removed_loads = defaultdict(int)
+        moved_pins = set()
         remaining = []
         differing = {(name, pin) for name, pin, old_net, new_net in changed
                      if not np.array_equal(self.old.value(old_net), self.new.value(new_net))}
@@ -955,6 +957,7 @@ class Patcher:
                 continue
             gate, gate_pin, before, after = rewire
             self.lines.append(f"connect {gate} {gate_pin} {after}")
+            moved_pins.add((gate, gate_pin))
             removed_loads[before] += 1
             self.extra_loads[after] += 1
             self.rewired += 1
@@ -965,11 +968,13 @@ class Patcher:
         for name, pin, old_net, new_net in changed:
             target = self.resolve(new_net)
             self.lines.append(f"connect {name} {pin} {target}")
+            moved_pins.add((name, pin))
             removed_loads[old_net] += 1
             report.append(f"changed {name}/{pin}")
         for port in ports:
             target = self.resolve(port)
             self.lines.append(f"drive {port} {target}")
+            moved_pins.add(("port", port))
             report.append(f"changed output {port}")
 
         # NEW FLOPS
@@ -995,6 +1000,31 @@ class Patcher:
                     raise PatchError(f"patch: new register {name} uses its output {pin}, which is not handled")
             self.lines.append(f"flop {name} {master} {clock[0]} {root} {' '.join(connections)} {q_pin} {output}")
             report.append(f"new register {name} on {root}")
+
+        # REMOVED REGISTERS
+        # A layout register that the new netlist no longer has goes, and its
+        # scan successor takes its scan input, so that the chain stays whole.
+        functional = []
+        for name in self.removed:
+            master, pins = self.old.netlist.instances[name]
+            scan_in = pins.get("SCD")
+            if scan_in is None or isinstance(scan_in, tuple):
+                raise PatchError(f"patch: register {name} of the layout has no pair in the new netlist and no scan input")
+            for pin in data_pins(self.old, name):
+                if pin in pins and not isinstance(pins[pin], tuple):
+                    removed_loads[pins[pin]] += 1
+            for pin in self.old.library.outputs(master):
+                net = pins.get(pin)
+                if net is None or isinstance(net, tuple):
+                    continue
+                for load, load_pin in self.old.loads.get(net, []):
+                    if not self.scan_load(load, load_pin):
+                        functional.append((name, load, load_pin))
+                    elif self.reaches_kept_scan(load, load_pin):
+                        source = self.scan_source(scan_in)
+                        self.lines.append(f"connect {load} {load_pin} {source}")
+                        self.extra_loads[source] += 1
+                        report.append(f"removed register {name}, {load}/{load_pin} now takes the scan input {source}")
 
         # DEAD CELLS
         # A layout cell whose outputs no longer reach a load is removed, and
@@ -1032,6 +1062,14 @@ class Patcher:
                     loads[pins[pin]] -= 1
                     if loads[pins[pin]] <= 0:
                         work.append(pins[pin])
+        for name in self.removed:
+            master, pins = self.old.netlist.instances[name]
+            for pin in self.old.library.outputs(master):
+                deleted.update(passive_on.get(pins.get(pin), []))
+        for register, load, load_pin in functional:
+            if load not in deleted and load not in self.removed and (load, load_pin) not in moved_pins:
+                raise PatchError(f"patch: register {register} of the layout has no pair in the new netlist, and {load}/{load_pin} still reads it")
+        deleted.update(self.removed)
         for name in sorted(deleted):
             self.lines.append(f"delete {name}")
 
@@ -1044,9 +1082,64 @@ class Patcher:
             "inverted_nets": self.reuse_count["complement"],
             "rare_nets_copied": self.weak,
             "deleted_cells": len(deleted),
+            "removed_registers": len(self.removed),
             "source_rewires": self.rewired,
         }
         return report
+
+    def scan_load(self, name, pin):
+        """A load that serves a scan chain alone: a scan input, an inserted cell or port, or a buffer in front of them."""
+        if name == "port":
+            return any(fnmatch.fnmatchcase(pin, pattern) for pattern in self.inserted)
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in self.inserted):
+            return True
+        kind = self.old.kind[name]
+        if kind == "register":
+            return pin == "SCD"
+        if kind != "comb" or not self.is_buffer(name):
+            return False
+        loads = self.old.loads.get(self.buffer_output(name), [])
+        return bool(loads) and all(self.scan_load(other, other_pin) for other, other_pin in loads)
+
+    def is_buffer(self, name):
+        master, pins = self.old.netlist.instances[name]
+        inputs = [p for p in self.old.library.inputs(master) if p in pins]
+        outputs = [p for p in self.old.library.outputs(master) if p in pins]
+        if len(inputs) != 1 or len(outputs) != 1:
+            return False
+        names, _, text = self.old.library.function(master, outputs[0])
+        return text.strip("() ") == names[0]
+
+    def buffer_output(self, name):
+        master, pins = self.old.netlist.instances[name]
+        return pins[self.old.library.outputs(master)[0]]
+
+    def reaches_kept_scan(self, name, pin):
+        """A scan load that leads to a scan input of a register that stays, or to an inserted cell or port."""
+        if name == "port" or self.old.kind[name] != "comb":
+            return name not in self.removed
+        return any(self.reaches_kept_scan(other, other_pin) for other, other_pin in self.old.loads.get(self.buffer_output(name), []))
+
+    def scan_source(self, net):
+        """The scan net that a removed register's successor takes, past every removed register and its chain buffers before it."""
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            driver = self.old.driver.get(net)
+            if driver is None or driver[0] == "port":
+                return net
+            name = driver[0]
+            if name in self.removed:
+                net = self.old.netlist.instances[name][1]["SCD"]
+                continue
+            loads = self.old.loads.get(net, [])
+            if self.old.kind[name] == "comb" and self.is_buffer(name) and loads \
+                    and all(load in self.removed and load_pin == "SCD" for load, load_pin in loads):
+                master, pins = self.old.netlist.instances[name]
+                net = pins[self.old.library.inputs(master)[0]]
+                continue
+            return net
+        raise PatchError(f"patch: the scan chain loops through {net}")
 
     def source_rewire(self, net, wanted, depth=12):
         """A gate input of the layout that, moved to another source cell's net, gives the wanted value at net.

@@ -56,12 +56,44 @@ def test_changed_and_new_register(tmp_path):
 
 @pytest.mark.parametrize("synthesis, message", [
     ("unknown_cell.v", "no Liberty cell sg13g2_nand9_1"),
-    ("unpaired_register.v", "register r1$_DFF_PN0_ of the layout has no pair"),
 ])
 def test_bad_input_fails(tmp_path, synthesis, message):
     result, lines = patch(tmp_path, synthesis)
     assert result.returncode == 1
     assert message in result.stderr
+    assert not lines
+
+
+# REMOVED REGISTERS
+
+def test_unpaired_register_is_removed(tmp_path):
+    # r1 is gone from the new netlist, and r2 takes the new data. The XOR
+    # that read r1 goes, the AND before r1 stays for the new flop r3, and
+    # r2's scan input takes r1's.
+    result, lines = patch(tmp_path, "unpaired_register.v")
+    assert result.returncode == 0, result.stderr
+    assert "connect r2$_DFF_PN0_ SCD c" in lines
+    assert sorted(line for line in lines if line.startswith("delete ")) == ["delete g2", "delete r1$_DFF_PN0_"]
+    assert "removed_registers 1" in result.stdout
+
+
+def test_removed_registers_in_a_row_bridge_the_chain(tmp_path):
+    # r0 and r1 follow each other on the chain, so r2 takes the scan input
+    # from before both.
+    result, lines = patch_case(tmp_path, "removal_layout.v", "removal_synthesis.v")
+    assert result.returncode == 0, result.stderr
+    assert [line for line in lines if " SCD " in line] == ["connect r2$_DFF_PN0_ SCD scan_in"]
+    deleted = sorted(line for line in lines if line.startswith("delete "))
+    assert deleted == ["delete g1", "delete r0$_DFF_PN0_", "delete r1$_DFF_PN0_"]
+    assert "removed_registers 2" in result.stdout
+
+
+def test_removed_register_still_read_fails(tmp_path):
+    # b1 serves r2's scan input and the logic that r2 no longer takes, so
+    # it stays, and it would be left reading a removed register.
+    result, lines = run_patch(tmp_path, PATCH_CASES / "removal_shared_layout.v", PATCH_CASES / "removal_synthesis.v")
+    assert result.returncode == 1
+    assert "register r1$_DFF_PN0_ of the layout has no pair in the new netlist, and b1/A still reads it" in result.stderr
     assert not lines
 
 
