@@ -3,7 +3,8 @@
 # takes the new flops and the cells behind them. ECO_METAL_ONLY at 1 makes
 # the change in the routing alone: every cell, fill included, keeps its
 # master and place, and the stage stops where a cell would be added,
-# resized or deleted.
+# resized or deleted. ECO_REPAIR_MARGIN_NS, where set, lets the resizer
+# mend the new logic's timing to that setup margin.
 source flow/setup.tcl
 set out $::env(ECO_OUT)
 set eco_name $::env(ECO_NAME)
@@ -143,10 +144,21 @@ foreach line $lines {
 # A net left with no pins goes, and so does one left with its driver
 # alone, whose gate then keeps its output open. One with loads and no
 # driver is an error.
+set emptied_leaves {}
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} continue
   set pins [concat [$net getITerms] [$net getBTerms]]
+  # A clock leaf that the patch left without a flop stays, for a new flop
+  # of its tree to take.
+  if {[$net getSigType] eq "CLOCK" && ![llength [$net getBTerms]]} {
+    set sinks 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr sinks } }
+    if {!$sinks} {
+      lappend emptied_leaves $name
+      continue
+    }
+  }
   if {[llength $pins] == 1 && [llength [$net getITerms]] == 1 && [[lindex $pins 0] isOutputSignal]
       && ![[[lindex $pins 0] getInst] isDoNotTouch]} {
     detach [lindex $pins 0]
@@ -286,8 +298,9 @@ puts "ECO room: [dict size $room_cells] of [llength $added] new cells"
 
 # CLOCK LEAVES
 # A new flop joins the leaf net of its own clock tree (same port or clock
-# gate) that has a free slot and lies nearest, a reserved eco leaf before any
-# other. Leaves drive 8 sinks at most.
+# gate) that has a free slot and lies nearest, a leaf that lost all its
+# flops to the patch first and a reserved eco leaf before any other. Leaves
+# drive 8 sinks at most.
 proc clock_root {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -317,6 +330,9 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
   dict set leaves [$net getName] [clock_root $net]
 }
+foreach name $emptied_leaves {
+  dict set leaves $name [clock_root [$block findNet $name]]
+}
 foreach record $flops {
   lassign $record name clock_pin root
   set inst [$block findInst $name]
@@ -329,8 +345,10 @@ foreach record $flops {
     set driver ""
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
     lassign [$driver getLocation] leaf_x leaf_y
-    # A reserved leaf wins over any other.
-    set score [expr {abs($leaf_x - $x) + abs($leaf_y - $y) + ([string match eco_leaf_* [$driver getName]] ? 0 : 1e12)}]
+    # A leaf that the patch left without a flop wins over any other, and a
+    # reserved leaf over the rest.
+    set reserved [string match eco_leaf_* [$driver getName]]
+    set score [expr {abs($leaf_x - $x) + abs($leaf_y - $y) + ([sink_count $net] ? ($reserved ? 1e11 : 1e12) : 0)}]
     if {$best eq "" || $score < $best_score} {
       set best $net_name
       set best_score $score
@@ -341,6 +359,9 @@ foreach record $flops {
   attach [$inst findITerm $clock_pin] $net
   touch $net
   puts [format "ECO clock %s joins %s (%d sinks now)" $name [$net getName] [sink_count $net]]
+}
+foreach name $emptied_leaves {
+  if {![sink_count [$block findNet $name]]} { error "eco: the clock leaf $name lost every flop, and no new flop of its tree takes it" }
 }
 
 # SCAN CHAINS
@@ -355,6 +376,8 @@ foreach line [split $chain_text \n] {
   if {![regexp {"scan_in": "([^"]*)", "scan_out": "([^"]*)", "length": ([0-9]+), "lockup": "([^"]*)", "flops": \[(.*)\]\}} $line -> scan_in scan_out length lockup list]} continue
   set members [lmap item [regexp -all -inline {"(?:[^"\\]|\\.)*"} $list] { string map {\\\\ \\} [string range $item 1 end-1] }]
   if {[llength $members] != $length} { error "eco: chain $scan_in lists [llength $members] flops, not $length" }
+  # A flop that the patch removed leaves its chain.
+  set members [lmap member $members { if {[$block findInst $member] eq "NULL"} continue; set member }]
   lappend chains [list $scan_in $scan_out $lockup $members]
 }
 if {![llength $chains]} { error "eco: no chains read from $::env(ECO_CHAINS)" }
@@ -463,64 +486,109 @@ dict for {name iterms} $new_loads {
   set net [$block findNet $name]
   if {$net eq "NULL" || [sink_count $net] <= $fanout_limit} continue
   if {[llength [$net getBTerms]]} { error "eco: the port net $name would drive [sink_count $net] pins" }
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [pin_point $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set others {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || $iterm in $iterms} continue
-    lassign [pin_point $iterm] x y
-    lappend others [list [expr {abs($x - $center_x) + abs($y - $center_y)}] $iterm]
-  }
-  if {$metal_only} { error "eco: net $name would drive [sink_count $net] pins, and a metal-only change cannot add its fanout buffer" }
-  set moved $iterms
-  foreach pair [lsort -real -index 0 $others] {
+  # Loads past what one level of buffers takes get a second level, whose
+  # buffers take the first level's as their loads.
+  while {[sink_count $net] > $fanout_limit} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [pin_point $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set others {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || $iterm in $iterms} continue
+      lassign [pin_point $iterm] x y
+      lappend others [list [expr {abs($x - $center_x) + abs($y - $center_y)}] $iterm]
+    }
+    if {$metal_only} { error "eco: net $name would drive [sink_count $net] pins, and a metal-only change cannot add its fanout buffer" }
+    set moved $iterms
+    foreach pair [lsort -real -index 0 $others] {
+      set groups [expr {([llength $moved] + $fanout_limit - 1) / $fanout_limit}]
+      if {[sink_count $net] - [llength $moved] + $groups <= $fanout_limit && [llength $moved] >= 2} break
+      lappend moved [lindex $pair 1]
+    }
     set groups [expr {([llength $moved] + $fanout_limit - 1) / $fanout_limit}]
-    if {[sink_count $net] - [llength $moved] + $groups <= $fanout_limit && [llength $moved] >= 2} break
-    lappend moved [lindex $pair 1]
-  }
-  set groups [expr {([llength $moved] + $fanout_limit - 1) / $fanout_limit}]
-  if {[sink_count $net] - [llength $moved] + $groups > $fanout_limit} { error "eco: net $name drives [sink_count $net] pins, [llength $iterms] of them new" }
+    if {$groups <= $fanout_limit && [sink_count $net] - [llength $moved] + $groups > $fanout_limit} { error "eco: net $name drives [sink_count $net] pins, [llength $iterms] of them new" }
 
-  # Loads that one buffer cannot take are split by place, west to east, each
-  # share behind a buffer at its own centre.
-  set parts [list $moved]
-  set centers [list [list $center_x $center_y]]
-  if {$groups > 1} {
-    set order [lsort -integer -index 0 [lmap iterm $moved { list [lindex [pin_point $iterm] 0] $iterm }]]
-    set size [expr {([llength $order] + $groups - 1) / $groups}]
-    set parts {}
-    set centers {}
-    for {set first 0} {$first < [llength $order]} {incr first $size} {
-      set part [lmap pair [lrange $order $first [expr {$first + $size - 1}]] { lindex $pair 1 }]
-      set points [lmap iterm $part { pin_point $iterm }]
-      lappend parts $part
-      lappend centers [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
-        [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+    # Loads that one buffer cannot take are split by place, west to east, each
+    # share behind a buffer at its own centre.
+    set parts [list $moved]
+    set centers [list [list $center_x $center_y]]
+    if {$groups > 1} {
+      set order [lsort -integer -index 0 [lmap iterm $moved { list [lindex [pin_point $iterm] 0] $iterm }]]
+      set size [expr {([llength $order] + $groups - 1) / $groups}]
+      set parts {}
+      set centers {}
+      for {set first 0} {$first < [llength $order]} {incr first $size} {
+        set part [lmap pair [lrange $order $first [expr {$first + $size - 1}]] { lindex $pair 1 }]
+        set points [lmap iterm $part { pin_point $iterm }]
+        lappend parts $part
+        lappend centers [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+          [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+      }
+    }
+    set level {}
+    foreach part $parts center $centers {
+      set buffer [create_inst sg13g2_buf_2 ${eco_name}_fanout_$buffer_count]
+      set branch [odb::dbNet_create $block ${eco_name}_fanout_net_$buffer_count]
+      incr buffer_count
+      set loads_in_room [llength $room_box]
+      foreach iterm $part {
+        detach $iterm
+        attach $iterm $branch
+        if {![in_room [$iterm getInst]]} { set loads_in_room 0 }
+      }
+      attach [$buffer findITerm A] $net
+      attach [$buffer findITerm X] $branch
+      if {$loads_in_room} { dict set room_cells [$buffer getName] 1 }
+      place_new $buffer {*}$center
+      touch $branch
+      puts "ECO fanout: $name drove [expr {[sink_count $net] + [llength $part] - 1}] pins, [llength $part] of them now behind [$buffer getName] ([llength $iterms] new)"
+      lappend level [$buffer findITerm A]
+    }
+    set iterms $level
+  }
+}
+
+# REPAIR
+# The resizer mends the slew, load and setup of the new logic on placement
+# parasitics before legalization. The start's cells, and every net that no
+# new cell touches, are held under dont_touch, so that the resizer sizes new
+# cells alone and buffers only nets of the change, such as a start net whose
+# new loads slow its old paths.
+set repair [expr {[info exists ::env(ECO_REPAIR_MARGIN_NS)] && $::env(ECO_REPAIR_MARGIN_NS) ne ""}]
+if {$repair && !$metal_only} {
+  set changed_nets {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_place [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { dict set changed_nets [[$iterm getNet] getName] 1 }
     }
   }
-  foreach part $parts center $centers {
-    set buffer [create_inst sg13g2_buf_2 ${eco_name}_fanout_$buffer_count]
-    set branch [odb::dbNet_create $block ${eco_name}_fanout_net_$buffer_count]
-    incr buffer_count
-    set loads_in_room [llength $room_box]
-    foreach iterm $part {
-      detach $iterm
-      attach $iterm $branch
-      if {![in_room [$iterm getInst]]} { set loads_in_room 0 }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_place [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
     }
-    attach [$buffer findITerm A] $net
-    attach [$buffer findITerm X] $branch
-    if {$loads_in_room} { dict set room_cells [$buffer getName] 1 }
-    place_new $buffer {*}$center
-    touch $branch
-    puts "ECO fanout: $name drove [expr {[sink_count $net] + [llength $part] - 1}] pins, [llength $part] of them now behind [$buffer getName] ([llength $iterms] new)"
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $changed_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -setup_margin $::env(ECO_REPAIR_MARGIN_NS)
+  foreach object $held { $object setDoNotTouch 0 }
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_place [$inst getName]]} continue
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
   }
 }
 
