@@ -379,10 +379,12 @@ $(REVISIONS:%=$(BUILD)/%/design.json): $(BUILD)/%/design.json: $(BUILD)/%/source
 	@$(PYTHON) scripts/eco_design.py$(if $(filter design.json,$($*_TREES)), --design $(BUILD)/$*/src/design.json) --source $(BUILD)/$*/src --output $@ \
 	  --plusarg +vectors=$(BUILD)/$*/src/tests/cases/bench $(addprefix --run ,$($*_RUNS))
 
-# The revision's model tests and warp unit bench, inside its copy.
+# The revision's model tests and warp unit bench, inside its copy, and in
+# the stepping the bench of record and drop events at the register file.
 $(REVISIONS:%=%_tests): %_tests: $(BUILD)/%/design.json
 	cd $(BUILD)/$*/src && $(PYTHON) -m pytest -q -p no:cacheprovider model
 	$(MAKE) -C $(BUILD)/$*/src -I $(CURDIR) -f tests/unit/warp/Makefile
+	$(if $(filter $(STEPPING_REVISIONS),$*),$(MAKE) -C $(BUILD)/$*/src -I $(CURDIR) -f tests/unit/core/Makefile run-record_events_tb)
 
 # ECO REVISIONS
 # eco1 starts from the base's routed database and eco2 from eco1's. The
@@ -399,6 +401,11 @@ eco_room_eco2 :=
 eco_room_eco3 :=
 eco_room_eco4 :=
 
+# eco3's new loads on the warp's parameter flops and its capture logic are
+# repaired to eco2's worst setup slack on the flow's extraction (1.03 ns),
+# so that no path of the change ends below eco2's worst path.
+ECO3_SETUP_MARGIN_NS := 1.0
+
 # eco3's patch applies to eco2's layout with the spares in it, and eco4's
 # patch is first mapped onto eco3's spares and then applied in metal alone.
 # Both keep the revision code's tie cells as cells of their own, and take
@@ -412,7 +419,7 @@ eco_patch_command = $(PYTHON) scripts/eco_patch.py --layout $(call eco_layout,$(
   --words 1024$(if $(filter $(STEPPING_REVISIONS),$(1)), --source-cells $(REVISION_CELLS) --rare-words 256) --out $(BUILD)/$(1)/patch.txt
 eco_environment = env BUILD_DIR=$(BUILD)/$(1) ECO_NAME=$(1) ECO_START=$(call eco_layout,$(1)).odb \
   ECO_PATCH=$(call eco_patch_file,$(1)) ECO_CHAINS=$(eco_start_$(1))/scan_chains.json \
-  ECO_LEAVES=$(eco_start_$(1))/eco_leaves.txt ECO_ROOM=$(eco_room_$(1)) ECO_OUT=$(BUILD)/$(1)$(if $(filter eco4,$(1)), ECO_METAL_ONLY=1)
+  ECO_LEAVES=$(eco_start_$(1))/eco_leaves.txt ECO_ROOM=$(eco_room_$(1)) ECO_OUT=$(BUILD)/$(1)$(if $(filter eco3,$(1)), ECO_REPAIR_MARGIN_NS=$(ECO3_SETUP_MARGIN_NS))$(if $(filter eco4,$(1)), ECO_METAL_ONLY=1)
 
 define eco_revision
 $(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final_func.summary.txt $(BUILD)/$(1)/final_shift.summary.txt \
@@ -630,7 +637,7 @@ ci:
 	  'flow_to_gds_and_equivalence|$(MAKE) flow' \
 	  'equivalence_fault_test|$(PYTHON) -m pytest -q tests/equiv' \
 	  'early_signoff|signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j 6 --out $(CI_DIR)/early' \
-	  'eco_model_and_warp_tests|$(MAKE) eco1_tests eco2_tests eco3_tests eco4_tests' \
+	  'eco_model_and_unit_tests|$(MAKE) eco1_tests eco2_tests eco3_tests eco4_tests' \
 	  'eco_revisions_and_equivalence|$(MAKE) eco1 eco2' \
 	  'stepping_revisions_equivalence_and_spare_checks|$(MAKE) eco3 eco4' \
 	  'eco_bad_patches|$(MAKE) eco_bad_patches' \

@@ -11,7 +11,7 @@
    always_ff @(posedge clk) begin
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
-@@ -43,7 +43,7 @@
+@@ -44,7 +44,7 @@
  );
  
    localparam logic [23:0] IDENTIFICATION = 24'h435247;
