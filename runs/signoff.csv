@@ -46,34 +46,34 @@ cherkasy_reg-eco2,timed_endpoints,93093
 cherkasy_reg-eco2,wire_length_um,6.92845e+06
 cherkasy_reg-eco3,bench_fit_cycles,683
 cherkasy_reg-eco3,bench_tile_cycles,36646
-cherkasy_reg-eco3,cell_area_um2,2.07574e+06
+cherkasy_reg-eco3,cell_area_um2,2.07572e+06
 cherkasy_reg-eco3,core_area_um2,4.99456e+06
 cherkasy_reg-eco3,die_area_um2,5.11854e+06
 cherkasy_reg-eco3,excepted_endpoints,12
 cherkasy_reg-eco3,exceptions,9
-cherkasy_reg-eco3,hold_slack_ns,0.061786
+cherkasy_reg-eco3,hold_slack_ns,0.06228
 cherkasy_reg-eco3,max_delays_ns,4
 cherkasy_reg-eco3,period_ns,8
-cherkasy_reg-eco3,power_mw,123.245
-cherkasy_reg-eco3,setup_slack_ns,0.888025
-cherkasy_reg-eco3,synth_cells,100297
-cherkasy_reg-eco3,timed_endpoints,93093
-cherkasy_reg-eco3,wire_length_um,6.93981e+06
+cherkasy_reg-eco3,power_mw,123.13
+cherkasy_reg-eco3,setup_slack_ns,0.888033
+cherkasy_reg-eco3,synth_cells,100450
+cherkasy_reg-eco3,timed_endpoints,92935
+cherkasy_reg-eco3,wire_length_um,7.14498e+06
 cherkasy_reg-eco4,bench_fit_cycles,683
 cherkasy_reg-eco4,bench_tile_cycles,36646
-cherkasy_reg-eco4,cell_area_um2,2.07574e+06
+cherkasy_reg-eco4,cell_area_um2,2.07572e+06
 cherkasy_reg-eco4,core_area_um2,4.99456e+06
 cherkasy_reg-eco4,die_area_um2,5.11854e+06
 cherkasy_reg-eco4,excepted_endpoints,12
 cherkasy_reg-eco4,exceptions,9
-cherkasy_reg-eco4,hold_slack_ns,0.061786
+cherkasy_reg-eco4,hold_slack_ns,0.062284
 cherkasy_reg-eco4,max_delays_ns,4
 cherkasy_reg-eco4,period_ns,8
-cherkasy_reg-eco4,power_mw,123.244
-cherkasy_reg-eco4,setup_slack_ns,0.888025
-cherkasy_reg-eco4,synth_cells,100287
-cherkasy_reg-eco4,timed_endpoints,93093
-cherkasy_reg-eco4,wire_length_um,6.94031e+06
+cherkasy_reg-eco4,power_mw,123.13
+cherkasy_reg-eco4,setup_slack_ns,0.888033
+cherkasy_reg-eco4,synth_cells,100303
+cherkasy_reg-eco4,timed_endpoints,92935
+cherkasy_reg-eco4,wire_length_um,7.14518e+06
 cherkasy_reg_143,bench_fit_cycles,683
 cherkasy_reg_143,bench_tile_cycles,36646
 cherkasy_reg_143,cell_area_um2,2.05994e+06
