@@ -12,4 +12,4 @@ r38 failed the record alone, on a wire length 3.0% over r35's row. Sign-off ran 
          figures: synth_cells=1.003e+05 cell_area_um2=2.0757e+06 wire_length_um=7.1452e+06 power_mw=123.13 setup_slack_ns=0.88803 hold_slack_ns=0.062284 timed_endpoints=92935
          wall_seconds 696   peak_rss_gb 12.9
 
-The timed endpoints fell by 158 from r35's 93,093, the 37 removed flops and the reset and enable pins of the old LAST logic among them. Every figure equals r38's.
+The timed endpoints fell by 158 from r35's 93,093, with 37 flops removed and 6 added. Every figure equals r38's.
