@@ -81,27 +81,27 @@ The plan was reviewed against the requirements by reading concrete cases through
      - The ECO stage takes the fill out and puts it back, inserts a fanout buffer on a net past 8 pins, adds antenna diodes where routing leaves a violation, and deletes gates left driving nothing. eco4's compare loads the fit's weight count through spares up to 300 um away, and any one such cell fails the frozen base_layers check on eco4.
      - not graded
      - A metal-only mode of the ECO stage, whose default leaves eco1 and eco2 as released. It applies connections alone, keeps the fill and every cell, and stops where a cell would be added, deleted or moved, or where a fanout buffer or an antenna diode would be needed. Each spare module holds a buffer and an antenna diode, and gates that a change leaves unused stay placed with open outputs.
-     - make eco_bad_patches, whose cases metal_new_cell and metal_fanout the mode stops on. Sign-off's frozen check on eco4 with base_layers (r34, pending). Not covered is the mode's stop on an antenna diode. A trial patch that joined a gate input at the die's west edge to a net driven 4.5 mm to the east gave no antenna violation, because the driver's diffusion raises the allowed ratio. We have no bad patch that needs a diode, and the stop has not been seen to fire.
+     - make eco_bad_patches, whose cases metal_new_cell and metal_fanout the mode stops on. Sign-off's frozen check on eco4 with base_layers (r34 and r36, and r40 after eco3's register mends). Not covered is the mode's stop on an antenna diode. A trial patch that joined a gate input at the die's west edge to a net driven 4.5 mm to the east gave no antenna violation, because the driver's diffusion raises the allowed ratio. We have no bad patch that needs a diode, and the stop has not been seen to fire.
    * - DR-15
      - eco3 changes ID bits 1 and 0. The netlist patch rebuilds only the cones of registers whose logic changed and treats tie outputs as constants, so bits 7 to 2 keep folded constants and bits 1 and 0 get only the tie cell that they use. eco3 then has no tie-high for bit 0, and eco4 cannot set it in metal. The bench, gate-level simulation and equivalence all pass on such a layout.
      - not graded
      - Spare insertion places all 16 tie cells of the revision code as abutting pairs next to the read data flops, and the netlist patch treats them as sources of their own, so every read bit takes a pair net.
-     - The project's spare check on the stepping's layouts (r33), which passes eight adjacent pairs, every read bit on a pair net, and the code read as 0x02 on eco3 and 0x03 on eco4. eco4 itself is the trial flip of one bit, bit 0, under frozen base_layers (r34, pending).
+     - The project's spare check on the stepping's layouts (r33), which passes eight adjacent pairs, every read bit on a pair net, and the code read as 0x02 on eco3 and 0x03 on eco4. eco4 itself is the trial flip of one bit, bit 0, under frozen base_layers (r34 and r36, and r40 after eco3's register mends).
    * - DR-16
      - The netlist patch makes only cells that feed a changed register, and the ECO stage places each new cell at the mean of its placed neighbours, so a module that connects only to its own tie cell has nothing placed to go by. One tie-low on all the spare inputs of a module passes the fanout limit of 8.
      - not graded
      - A spare-insertion step of its own sets each module at its grid point, legalizes with every start cell locked, ties at most 8 inputs to a tie cell, and writes the list of spare instances.
-     - The spare-insertion step of make eco3 and the spare check on eco3's layout (r33), with 98 modules, a median distance of 197.7 um from a module to its nearest neighbour, and a largest tie fanout of 8. Sign-off's electrical and placement checks on eco3 (r34, pending).
+     - The spare-insertion step of make eco3 and the spare check on eco3's layout (r33), with 98 modules, a median distance of 197.7 um from a module to its nearest neighbour, and a largest tie fanout of 8. Sign-off's electrical and placement checks on eco3 (r34 and r36, and r40 after eco3's register mends).
    * - DR-17
      - Spares for about 1% of the instances, with the revision code and its read logic, make eco3 add over a thousand cells. A sign-off configuration copied from eco1's or eco2's, with its bound of 150 cells, fails by a factor of about eight, and dropping the goal would relax a target in silence.
      - not graded
      - eco3 is an all-layer stepping outside the two ECOs that the specification bounds. Its own bound is the spare count plus the revision code and its read logic, written with its reason in its sign-off configuration. It moves at most 1% of the instances, and eco4 adds no cell.
-     - The goals of eco3's and eco4's sign-off (r34, pending), which allow at most 1,386 added cells on eco3 and none on eco4, and at most 1,144 moved cells on eco3.
+     - The goals of eco3's and eco4's sign-off (r34 and r36), which allow at most 1,386 added cells on eco3 and none on eco4, and at most 1,144 moved cells on eco3. With eco3's register mends the bound on eco3 is 2,276, the mends' 890 cells added with their derivation (r40).
    * - DR-18
      - The revision code's wrapper is a new file, but a revision's synthesis, design file and bench read the base's source list, so the wrapper is undefined in eco3's synthesis. Adding it to the base's list changes the base's build stamp and rebuilds base, eco1, eco2 and the grade, whose netlists and layouts equal release 1.0's.
      - not graded
      - eco3 and eco4 each take their own source list for synthesis, equivalence, bench and sign-off, and the released levels keep their lists and stamps.
-     - make eco3 with its equivalence, and sign-off's design check on eco3 (r34, pending). make compare_release on base, eco1 and eco2, which with the stepping in the Makefile finds 12 of 12 items equal to r30's build.
+     - make eco3 with its equivalence, and sign-off's design check on eco3 (r34 and r36, and r40 after eco3's register mends). make compare_release on base, eco1 and eco2, which with the stepping in the Makefile finds 12 of 12 items equal to r30's build.
    * - R2-1
      - A core reset while the block holds two test strips of the next tile but no reference beat leaves the test stream 512 beats ahead of the reference for good, and a framing error can pair reference n + 1 with test n + 2 from then on.
      - medium

@@ -355,7 +355,8 @@ No tool computes the functional change, so we find it by simulation and copy it 
 - A net that fewer than 64 vectors set or clear is never matched, and its gate is copied. Such nets (an address decode, for example) match wrong nets by chance. The first eco2 trial took the read and clear decodes of FLAGS that way and failed the proof.
 - A net that already drives 8 pins is passed over where its gate can be copied.
 - test_mode and scan_en switch like any port. Held at 0 they make the reset bypass transparent, and the first eco2 trial gave the new flag the synchronizer's output as its reset, which the scan shift check and sign-off's reset comparison failed.
-- The script fails on a cell without a Liberty function, a register without a pair, a constant input of a new gate and a net it cannot map. tests/eco holds a small pair of netlists that passes and two bad inputs that fail.
+- A register of the layout that the new netlist no longer has is deleted with the logic behind it, and its scan successor takes its scan input, past any neighbour that goes too and the chain buffers between them (eco3).
+- The script fails on a cell without a Liberty function, a removed register that a kept cell still reads, a constant input of a new gate and a net it cannot map. tests/eco holds small pairs of netlists that pass and bad inputs that fail.
 
 Database edit
 ~~~~~~~~~~~~~
@@ -365,12 +366,13 @@ flow/eco.tcl finds everything by query: instances and nets by the names in patch
 - Fill is removed and the global route is opened for incremental changes.
 - New cells and nets are created and connected. A new flop is the scan twin of the synthesized one. The inner nets of the port buffers and the reserved eco leaves are under dont_touch, so the edit lifts the hold for its own connection and sets it again. A new load on a port net stops the run.
 - Each new cell starts at the mean of the pins it connects to, over 8 rounds. With ECO_ROOM set (eco1, region density_eco), the new flops and every new cell that they drive join the room's placement group, because the legalizer keeps other cells out of a group's region. The cells that compute a new flop's data stay next to the logic they tap. With every new cell in the room, eco1's long taps loaded the vertical sum's carry chain and setup fell to -0.323 ns.
-- A new flop joins a leaf of its own clock root with a free slot (at most 8 sinks after the change), a reserved eco leaf before any other, the nearest first.
+- A new flop joins a leaf of its own clock root with a free slot (at most 8 sinks after the change), a leaf that the patch left without a flop first, then a reserved eco leaf, the nearest first. A leaf that no new flop takes once it has lost all its flops stops the run, since its buffer would be left without a load. Flops that the patch removes leave the chain record.
 - A new flop follows the nearest chain flop of its clock domain that does not drive its successor's data (a synchronizer's first stage), and takes its successor's scan input. The chain record is written again with the new lengths.
-- Where a reused net passes 8 pins, its new loads and the nearest old ones move behind a new sg13g2_buf_2.
+- Where a reused net passes 8 pins, its new loads and the nearest old ones move behind a new sg13g2_buf_2, and where they need more than 8 buffers, those buffers get a level of their own.
+- With ECO_REPAIR_MARGIN_NS set (eco3, 1.0 ns), the resizer mends the new logic's slew, load and setup to that margin on placement parasitics, with every start cell and every net that no new cell touches under dont_touch.
 - Every start instance is LOCKED around detailed_placement, so only new cells move, and then gets its status back.
 - The wires of every net whose pins changed are destroyed, the global route is closed, and the detailed router runs on Metal2 to Metal5. Antenna violations left after it get diodes and another detailed route. Fill and the placement and supply checks follow.
-- A patch that the edit cannot apply stops the run with a message naming the line, net, instance or master: a line it cannot read, a net that exists already or is missing, an unknown master, a new load on a port net, and a net with other than one driver. ``make eco_bad_patches`` runs one bad patch of each kind (tests/eco/bad_patches) on the base's routed database and fails if the stage passes or stops with another message. CI runs it after the ECO revisions.
+- A patch that the edit cannot apply stops the run with a message naming the line, net, instance or master: a line it cannot read, a net that exists already or is missing, an unknown master, a new load on a port net, a net with other than one driver, and a clock leaf left without a flop. ``make eco_bad_patches`` runs one bad patch of each kind (tests/eco/bad_patches) on the base's routed database and fails if the stage passes or stops with another message. CI runs it after the ECO revisions.
 
 Results
 ~~~~~~~

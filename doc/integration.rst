@@ -69,7 +69,7 @@ The block ships in three revisions, and the next stepping adds two more. All fiv
    * - eco3
      - eco2's routed database
      - 0x43524702
-     - As eco2, with the revision code in ID bits 7:0.
+     - As eco2, with the revision code in ID bits 7:0, and the two faults below mended.
    * - eco4
      - eco3's routed database, in metal alone
      - 0x43524703
@@ -80,11 +80,21 @@ eco1 and eco2 add 41 and 40 cells and move none, so their views differ from the 
 Stepping eco3 and eco4
 ----------------------
 
-eco3 and eco4 are the next stepping of the 125 MHz part. eco3 is an all-layer change on eco2's routed database that adds spare cells and the revision code, and eco4 is a metal-only change on eco3. Their layouts are built (run r33), and their sign-off (run r34) is pending, so neither revision is released yet.
+eco3 and eco4 are the next stepping of the 125 MHz part. eco3 is an all-layer change on eco2's routed database that adds spare cells and the revision code and mends the two faults below, and eco4 is a metal-only change on eco3. Neither revision is released yet.
 
-Neither revision changes a port, a pin, the outline, the supply grid, the clock tree or a port budget. eco3 changes ID bits 7:0 alone. eco4 changes them again and lowers the threshold of FLAGS bit 4, as the table above gives it (the interface specification, section Identification). Both keep eco2's function otherwise.
+Neither revision changes a port, a pin, the outline, the supply grid or a port budget. The clock tree keeps every buffer and wire, and its leaves change only where eco3's flops of the mend join and leave them. eco3 changes ID bits 7:0 and the two register rules below. eco4 changes the code again and lowers the threshold of FLAGS bit 4, as the table above gives it (the interface specification, section Identification). Both keep eco2's function otherwise.
 
 ``make handoff_eco3`` and ``make handoff_eco4`` write the same views as the other revisions below build/cherkasy_reg/eco3/ and build/cherkasy_reg/eco4/. Each also writes handoff/spares.txt, the list of spare cells, which a later metal-only change needs.
+
+Faults of the released revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base, eco1, eco2 and the speed grade keep two faults of the core's register values, which eco3 mends.
+
+- A record and a drop sampled at one axi_clk edge share one pair of flag bits. The record wins a tie in the core, so a drop in the same clk cycle sets no framing flag, and a drop one cycle later puts its bits in place of the record's. FLAGS can then lose REF_FRAMING and TST_FRAMING, or set REF_FRAMING and TST_FRAMING from a record's word 7 and FIT_DEGENERATE and FIT_ABORTED from a drop's bits. TILE_COUNT and DROP_COUNT still count both events. It happens when a short, badly framed reference tile follows a record at full rate, or when rec_tready holds the record's last word near a drop.
+- Each LAST register changes one cycle after its own record word is sent, while TILE_COUNT counts the record only after word 7. A record held part-way by rec_tready therefore shows its first words beside the previous record's last ones, and two equal reads of TILE_COUNT do not bracket one record's set.
+
+Software on these revisions takes the parameters from the record stream where it needs one tile's set, and reads FLAGS bits 3:0 as a hint, with DROP_COUNT and the records as the reference.
 
 Spare list
 ~~~~~~~~~~

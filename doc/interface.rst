@@ -5,7 +5,7 @@ Cherkasy-REG takes a reference tile and a test tile of 128 x 128 pixels on two i
 
 This document gives what is seen at the ports and registers. The arithmetic that decides each warped pixel and record word is in the plan (:doc:`plan`), and the Python reference model follows it bit for bit.
 
-The block has three released revisions. The base is the design as first built. Revision eco1 is the base with the warped pixels rounded half up and saturated at 255 instead of truncated. Revision eco2 is eco1 with a sticky flag in FLAGS bit 4 that records a fit pass with too few blocks of nonzero weight. The next stepping adds two revisions. Revision eco3 is eco2 with a revision code in the ID register, and revision eco4 is eco3 with the next code and a lower threshold for the flag. The speed grade cherkasy_reg_143 has the function of eco2. Ports, streams and every other register are the same in all of them. Where the revisions differ, this document names them.
+The block has three released revisions. The base is the design as first built. Revision eco1 is the base with the warped pixels rounded half up and saturated at 255 instead of truncated. Revision eco2 is eco1 with a sticky flag in FLAGS bit 4 that records a fit pass with too few blocks of nonzero weight. The next stepping adds two revisions. Revision eco3 is eco2 with a revision code in the ID register and with two faults of the core's register values mended, and revision eco4 is eco3 with the next code and a lower threshold for the flag. The speed grade cherkasy_reg_143 has the function of eco2. Ports, streams and every other register are the same in all of them. Where the revisions differ, this document names them.
 
 Ports
 -----
@@ -326,7 +326,9 @@ The register file sits on axi_clk. Addresses are byte addresses, and bits 1:0 of
      - 0x00000000
      - Bits 15:0: the clk cycles of the last sent tile's fit, from the 64th block result to the sixth pass's parameters. Bits 31:16 read 0.
 
-STATUS and the LAST registers belong to the core. They read 0 while the core is in reset, and they keep their values through a register reset. FIT_DEGENERATE and FIT_ABORTED are set from record word 7 when a record is sent, together with the increment of TILE_COUNT. The framing flags and DROP_COUNT change when a pair is dropped.
+STATUS and the LAST registers belong to the core. They read 0 while the core is in reset, and they keep their values through a register reset. FIT_DEGENERATE and FIT_ABORTED are set from record word 7 when a record is sent, together with the increment of TILE_COUNT. The framing flags and DROP_COUNT change when a pair is dropped. Each event sets only its own flags. The LAST registers, LAST_INLIERS and LAST_FIT_CYCLES included, take all of a record's values together when its word 7 is sent, no later than TILE_COUNT counts the record, so while a record is held part-way they still show the record before it.
+
+The base, eco1, eco2 and the speed grade break the last two rules, and the integration notes give what they do instead (section Faults of the released revisions).
 
 Identification
 ~~~~~~~~~~~~~~
@@ -389,7 +391,7 @@ Requests that meet
 - A write to CONTROL, CONF_THRESHOLD or CUTOFF_MULTIPLE during a tile pair: the pair in progress keeps the values that the core latched at the start of its reference load, and the new values apply from the next pair. The core latches them at the clk edge one cycle before ref_tready rises for the pair's reference load, so a write done at that edge or later applies from the next pair.
 - Clearing ENABLE during a pair: the pair runs to its record or its drop, and no new pair starts.
 - A flag set and a clear of the same flag in one cycle: the flag is set. This holds for LOW_WEIGHT_COUNT too.
-- A record and a drop reaching the register file in the same axi_clk cycle cannot happen, because a record and a drop are at least one tile load apart.
+- A record and a drop sampled at the same axi_clk edge: TILE_COUNT and DROP_COUNT both count, and FLAGS gains the flags of each. This happens when a short, badly framed reference tile follows a record, because the next reference load starts 3 cycles after the warp's last bank read while the record is still leaving, or when rec_tready holds the record's last word.
 - Reads of the six LAST parameter registers across a record boundary can return words of two different tiles. Software that needs one tile's set reads TILE_COUNT before and after them.
 
 Resets

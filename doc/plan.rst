@@ -275,7 +275,7 @@ Stepping eco3 and eco4
 
 The released layouts hold no spare cells, so any change after tapeout needs a full mask set. ID also reads the same word in every released revision, so software cannot tell one from another. The next stepping of the 125 MHz part mends both with two revisions on top of eco2, built as ECOs on routed databases in the way eco1 and eco2 were. The released levels, their source lists and their build stamps stay as they are.
 
-- eco3 is an all-layer stepping on eco2's routed database. It keeps eco2's function, makes ID bits 7:0 a revision code, and adds the spare modules below. eco2's closure, clock tree, pins, macros and TopMetal1 grid carry over.
+- eco3 is an all-layer stepping on eco2's routed database. It keeps eco2's function but for two mends of the core's register values (below), makes ID bits 7:0 a revision code, and adds the spare modules below. eco2's closure, clock tree, pins, macros and TopMetal1 grid carry over.
 - eco4 is a metal-only change on eco3. It sets the next revision code and lowers the threshold of FLAGS bit 4 (the interface specification, section Identification, gives the codes and thresholds). Every cell, fill included, keeps its master and place, and only Metal1 to Metal5 and their vias change.
 - Each RTL change is a patch in eco/ on the sources of the revision before it. eco3's patch adds a source file, so eco3 and eco4 each take their own source list for synthesis, equivalence, bench and sign-off (DR-18).
 
@@ -351,10 +351,20 @@ Spare insertion
 
 The netlist patch makes only cells that feed a changed register, so spare insertion is a step of its own (DR-16). It runs on eco2's routed database before eco3's netlist patch. It sets each module at its point, ties the inputs, and legalizes the new cells with every start cell locked, so no start cell moves. The same step places the revision code's 16 tie cells under the names that synthesis gives them, each pair abutting in one row, in the free sites nearest the read data flops of ID bits 7:0. The netlist patch then finds the cells by name and takes all eight read inputs from the pair nets. The step routes the new cells, puts the fill back and writes the list of spare instances.
 
+Register mends of eco3
+~~~~~~~~~~~~~~~~~~~~~~
+
+eco3 also mends two faults of the base's register values, which the released levels keep (interface specification, section Registers).
+
+- One flag register served both core events, so a record and a drop that one axi_clk edge samples lost or swapped their flags. Each event now has its own, ``record_flags`` and ``drop_flags``.
+- Each LAST register took its record word one cycle after that word's transfer, while TILE_COUNT counted the record after word 7. The LAST registers now take all of a record's values in the cycle after word 7, from the warp engine's copy of the tile, which holds until the next tile's start and so past the record's last word. The copy's flops lie 250 um east of the LAST registers on average.
+
+The mend removes 37 registers of the base (``watch_data``, ``word_index`` and ``event_flags``) and adds 6 (``watch_status``, ``record_flags`` and ``drop_flags``). The netlist patch deletes a removed register with the logic behind it, and its scan successor takes its scan input, so each chain stays whole and 37 flops shorter in sum. The ECO stage gives each clock leaf that loses all its flops one of the new flops first, so that no buffer of the tree is left without a load and none is taken out, and it builds a second level of fanout buffers where a new net has more loads than one level takes (the capture enable reaches 215 register bits). The resizer then mends the change's timing to a setup margin of 1.0 ns, eco2's worst slack on the flow's extraction, with the start's cells and every net that no new cell touches held, so that the parameter flops' new branches do not slow the warp's coordinate paths. Synthesis makes each rebuilt bit, with its load enable and synchronous clear, of three gates (an inverter, a NAND3 and an OAI21), and the fanout and repair buffers of the new nets add less than one more a bit, which gives the bound of 4 cells a bit below.
+
 Bounds of the stepping
 ~~~~~~~~~~~~~~~~~~~~~~
 
-eco3 lies outside the two ECOs whose size the specification bounds at 150 cells (DR-17). Its own bound is the spares, the revision code and the code's read logic. Like those ECOs, it moves at most 1% of the instances. eco4 adds, deletes and moves no cell.
+eco3 lies outside the two ECOs whose size the specification bounds at 150 cells (DR-17). Its own bound is the spares, the revision code and the code's read logic, and the register mends. Like those ECOs, it moves at most 1% of the instances. eco4 adds, deletes and moves no cell.
 
 .. list-table::
    :header-rows: 1
@@ -367,8 +377,10 @@ eco3 lies outside the two ECOs whose size the specification bounds at 150 cells 
      - 16
    * - Read logic of the eight ID bits, at most 12 cells a bit
      - 96
+   * - Register mends: 6 new flops, and the data of the 221 register bits that they rebuild, at most 4 cells a bit with the buffers of the new nets
+     - 890
    * - Cells that eco3 may add
-     - 1,386
+     - 2,276
    * - Start cells that eco3 may move, 1% of eco2's 114,462 placed instances
      - 1,144
    * - Cells that eco4 may add
@@ -394,7 +406,7 @@ The netlist patch matches the start's netlist against the new synthesis on 65,53
 Timing of the stepping
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Both revisions are held to the specification's limits at 125 MHz, and every path that they leave alone keeps eco2's margin. The paths that change are the read of ID bits 7:0 and, in eco4, the low-weight compare between the fit's weight count and the pass-end flop on clk, which lies away from the worst path classes and whose spare gates may sit as far from it as the mapping's reach. The stepping's layouts are run r33. Their sign-off, run r34, is pending, so the stepping's timing is not yet signed off.
+Both revisions are held to the specification's limits at 125 MHz, and every path that they leave alone keeps eco2's margin. The paths that change are the read of ID bits 7:0, the register mends' capture and flag logic with the warp's parameter flops that now feed it, and, in eco4, the low-weight compare between the fit's weight count and the pass-end flop on clk, which lies away from the worst path classes and whose spare gates may sit as far from it as the mapping's reach.
 
 Verification
 ------------

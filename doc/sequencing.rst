@@ -163,7 +163,7 @@ axi_clk rises with every other rising edge of clk, so each path between the doma
      - clk to axi_clk
      - sequencer flops
      - the core's sync_rst_n, through D
-   * - ``record_event``, ``drop_event``, ``event_flags``
+   * - ``record_event``, ``drop_event``, and ``event_flags`` or, from eco3 on, ``record_flags`` and ``drop_flags``
      - clk to axi_clk
      - sequencer flops
      - none, see below
@@ -174,8 +174,8 @@ axi_clk rises with every other rising edge of clk, so each path between the doma
 
 - The register file reads the core values through its read multiplexer straight into ``s_axi_rdata``, with no copy on axi_clk.
 - STATUS BUSY is high from the cycle after ``load_start`` until the cycle after the phase has returned to IDLE and the warp is idle.
-- The sequencer watches the record at the ports. The flops ``watch_valid``, ``watch_last`` and ``watch_data`` copy the handshake, tlast and data of rec_* every cycle, and the word then updates its LAST register one cycle after its transfer. LAST_FIT_CYCLES takes the fit's cycle count, latched at ``warp_start``, with the last word.
-- The record event rises two cycles after the transfer of record word 7 and the drop event in the cycle after the drop. Each is held for exactly two clk cycles, so exactly one axi_clk edge sees it. ``event_flags`` holds the record's word 7 bits 1:0 (FIT_ABORTED, FIT_DEGENERATE) or the drop's {TST_FRAMING, REF_FRAMING}.
+- The sequencer watches the record at the ports. The flops ``watch_valid`` and ``watch_last`` copy the handshake and tlast of rec_* every cycle. From eco3 on, the LAST registers take all of the record's values in the cycle after the transfer of word 7, from the warp engine's copy of the tile (a0 to b2 and the inlier count), which holds from the warp's start to the next start, and the next start waits for the record's last word. ``watch_status`` copies rec_tdata bits 1:0 for the record's flags. LAST_FIT_CYCLES takes the fit's cycle count, latched at ``warp_start``, in the same cycle. In the base, eco1, eco2 and the speed grade, ``watch_data`` copies rec_tdata, and each word updates its own LAST register one cycle after its transfer, so a record held part-way mixes two tiles in the LAST registers.
+- The record event rises two cycles after the transfer of record word 7 and the drop event in the cycle after the drop. Each is held for exactly two clk cycles, so exactly one axi_clk edge sees it. From eco3 on, each event brings its own flags: ``record_flags`` holds the record's word 7 bits 1:0 (FIT_ABORTED, FIT_DEGENERATE) and ``drop_flags`` the drop's {TST_FRAMING, REF_FRAMING}, so a record and a drop that one axi_clk edge samples both set their flags. In the base, eco1, eco2 and the speed grade one register, ``event_flags``, holds whichever came last, with the record winning a tie, and the register file applies it to both events.
 - The event flops have no reset. Their triggers are held at 0 during a core reset, so they clear within two cycles, and an event raised just before the reset still reaches the register file whole. A record whose last word is accepted on the edge at which the core enters reset is still counted, because ``watch_valid`` takes rst_n, which falls only after that edge, through D.
 - The sticky flags and the counters sit on axi_clk. A set and a clear of one flag in the same cycle leave it set.
 - In revision eco2 the fit raises ``low_count_event`` for each pass that ends with fewer than 16 blocks of nonzero weight, in the cycle in which the pass ends and in the next (robust affine fit, section Low weight count event), and the register file sets FLAGS bit 4 from it. It goes from the fit to the register file directly, not through the sequencer. Its first cycle is decoded from the fit's step, running, weight sum and weight count flops and from fit_abort, so that path is timed like the other crossings, as a synchronous path of 8 ns into the flag. Its second cycle comes from the flop ``low_count_held``, which has no reset for the reason given above for the event flops: the decode is 0 in a core reset, and an event raised before the reset still reaches the register file whole.

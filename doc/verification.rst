@@ -54,7 +54,10 @@ Each revision's bench is the base bench with its patch (eco/eco1/bench.patch, th
 - eco1: the pixels come from the model's half-up finish. A twelfth case, rounding_edges, lands the fit on a half-pixel phase over a band of rows, so that its outputs fall on exact halves, on 254.5 and 255.5 and within 1/16 on each side, below 0 and up to 286.9. The generator fails if a class of edge is missing. The case runs in far_motion. The warp unit bench gets a rounding tile with two cases, and a model test checks 18 edge sums against exact fractions. On the base RTL the eco1 bench fails on 8,090 pixels of one case.
 - eco2: three fits end passes with exactly 16 blocks of nonzero weight, exactly 15 in pass 5 alone, and 15 in pass 4 before recovering. The featureless case ends the fit early on a zero weight sum. The run low_weight checks read and write-1 clear, a clear on each axi_clk edge around the set, each reset alone with the flag set and an access in the first cycle after it, the pass-end event at both axi_clk phases, and the core entering reset from two cycles before to two after a pass end. The other runs expect bit 4 from the model but accept either value while a low-weight pair is in flight or a reset or clear met one. low_weight fails on the eco1 RTL, on a threshold of 17, without the hold flop and with a clear that wins.
 
-``make eco1_tests`` and ``make eco2_tests`` run the model tests and the warp unit bench inside each copy. The project's own checks run on each revision's layout with its patched RTL, the scan shift on the new chain lengths among them.
+- eco3: the bench reads ID 0x43524702 and otherwise runs eco2's. eco3's bench patch adds the unit bench ``record_events_tb`` (tests/unit/core), which runs the whole block through a record and a drop that meet at the register file and through records held part-way. A good pair is followed by a drop whose reference tile ends on beat k, for k from 10 to 20 at full rate (the events meet at k = 15). With a 16-beat reference tile, the good pair's last record word is then released from 8 cycles before to 24 cycles after the drop's last tlast, at both axi_clk phases, and the same sweep runs with an aborted fit ahead of a drop with a bad test tile alone. Each step expects exactly the union of the two events' flags in FLAGS and one count in each of TILE_COUNT and DROP_COUNT. Records held after each of words 0 to 6 expect two equal TILE_COUNT reads around reads of every LAST register, all of them the record before. On eco2's sources, without the mends, it fails 37 of its 3,584 checks (run r37).
+- eco4: the bench reads ID 0x43524703, and the low-weight cases end passes with exactly 12 and 11 blocks, with 16 and 15, and with 11 in pass 5 alone, so that the threshold of 12 is seen on both sides.
+
+``make eco1_tests`` to ``make eco4_tests`` run the model tests and the warp unit bench inside each copy, and for eco3 and eco4 the bench ``record_events_tb`` too. The project's own checks run on each revision's layout with its patched RTL, the scan shift on the new chain lengths among them.
 
 Speed grade
 -----------
