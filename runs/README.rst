@@ -38,3 +38,7 @@ Each row is a run that decided something. WNS and TNS are setup in func at the s
    r34-stepping-signoff
    r35-stepping-record
    r36-stepping-release
+   r37-register-mends
+   r38-mends-signoff
+   r39-mends-record
+   r40-mends-release

@@ -78,6 +78,36 @@ With these the layout routed, but setup failed by 0.620 ns on seven LAST registe
      - 0
      - 0
 
+The paths that the change touches, by endpoint group on the flow's extraction (``make endpoints`` on eco2's and eco3's layouts, setup at slow and hold at slow and fast):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - eco2 setup, hold
+     - eco3 setup, hold
+     - Largest setup loss at one endpoint
+   * - Warp coordinates, pixel_x and pixel_y (82)
+     - +1.078 ns, +0.656 and +0.241 ns
+     - +1.031 ns, +0.665 and +0.244 ns
+     - 0.223 ns
+   * - LAST registers (215)
+     - +3.048 ns, +0.643 and +0.236 ns
+     - +1.682 ns, +0.872 and +0.325 ns
+     - 2.452 ns
+   * - Read data, s_axi_rdata (32)
+     - +3.856 ns, +0.694 and +0.255 ns
+     - +2.824 ns, +0.702 and +0.258 ns
+     - 1.357 ns
+   * - FLAGS (5)
+     - +3.751 ns, +0.565 and +0.197 ns
+     - +3.747 ns, +0.644 and +0.250 ns
+     - 1.367 ns
+   * - record_flags and drop_flags (4, new)
+     -
+     - +3.253 ns, +0.869 and +0.322 ns
+     -
+
 eco3's stage adds 966 cells: 771 of the patch (82 of them the revision code's read logic), 6 flops, 68 fanout buffers and 121 buffers of the resizer, and removes 713, moving none. With the spares and the revision code eco3 adds 2,256 cells to eco2, or 2,158 with the 98 antenna diodes left out as sign-off counts them, against the bound of 2,276. The mends' share, the stage's cells less the 89 that the read logic took in r33, is 877 cells against their 890. Both netlist stages of the equivalence prove eco3 equal to its patched RTL, the spare check passes 30 of 30 and the port buffers 284 of 284. eco1 and eco2, rebuilt with the changed patch and stage, equal the builds of commit 645466e byte for byte (synthesized and final netlists, final DEF, patch, chains and leaves).
 
 Sign-off's frozen check, run alone on eco3, passes 8 of 8 with the 43 flops of the mends listed (``frozen.except allows 43 changes``).

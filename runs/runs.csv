@@ -35,3 +35,7 @@ r33-stepping-layouts,599b59a,"eco3 and eco4: spare insertion, netlist patches, m
 r34-stepping-signoff,4464828,sign-off of eco3 and eco4 with the release bars,0.888,0.000,0.189,0.062,0,0,2075742,"every check of both passes but the record, which has no row (SIGNOFF FAIL, 30 passed on each); frozen 7 of 7 and 8 of 8 with base_layers; 1,281 and 0 cells added; DRC and LVS clean; own checks pass on both; 4,231 and 4,076 s, peaks 20.8 and 25.5 GB; a first attempt failed on a tie cell and net of one name"
 r35-stepping-record,4464828,the figures of eco3 and eco4 recorded,0.888,0.000,0.189,0.062,,,2075742,"15 figures a variant written to runs/signoff.csv with --record on the figure checks alone, from a checkout of its own each; equal to r34's"
 r36-stepping-release,3a578fd,release runs of eco3 and eco4 after the record,0.888,0.000,0.189,0.062,0,0,2075742,"SIGNOFF PASS with --release on eco3 (31 checks, 3,901 s, 21.7 GB) and eco4 (31 checks, 4,098 s, 20.9 GB); eco4's first run was ended by the kernel for lack of memory beside a CI run and passed when run again"
+r37-register-mends,9382b70,"eco3's register mends: netlist patch with removed registers, ECO stage with emptied leaves, a second fanout level and the resizer; eco4 on the new eco3",1.031,0.000,0.129,0.065,0,0,2872922,"each event brings its own flags and the LAST registers take a record's values together; record_events_tb fails 37 of 3,584 checks on eco2's sources and passes on eco3 and eco4; eco3 adds 2,256 cells (bound 2,276 with the diodes left out), removes 713 with 37 flops, moves none; setup first -0.620 ns on the LAST registers, +0.625 ns with a 0.1 ns repair margin, +1.031 ns with 1.0 ns; eco4 in 9 nets, 9 layers, no cell"
+r38-mends-signoff,9382b70,sign-off of eco3 and eco4 after the register mends,0.888,0.000,,0.062,0,0,2075720,"every check of the release bars passes on both but the record (SIGNOFF FAIL, 30 passed each): wire length 3.0% over r35's row; frozen 8 of 8 on both, the 43 flops of the mends listed on eco3; 2,306 s each, peaks 20.9 and 20.2 GB"
+r39-mends-record,9382b70,the figures of eco3 and eco4 recorded again,0.888,0.000,0.189,0.062,,,2075720,"15 figures a variant written to runs/signoff.csv in place of r35's with --record on the figure checks alone, from a checkout of its own each; 674 and 696 s, 12.6 and 12.9 GB"
+r40-mends-release,fce7ae4,release runs of eco3 and eco4 after the register mends,0.888,0.000,0.189,0.062,0,0,2075720,"SIGNOFF PASS with --release on eco3 (31 checks, 2,233 s, 21.4 GB; 2,158 cells added of at most 2,276, none moved) and eco4 (31 checks, 2,179 s, 20.2 GB; frozen with base_layers, no cell added); own checks pass on both"
