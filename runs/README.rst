@@ -42,3 +42,4 @@ Each row is a run that decided something. WNS and TNS are setup in func at the s
    r38-mends-signoff
    r39-mends-record
    r40-mends-release
+   r41-six-level-signoff

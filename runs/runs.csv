@@ -39,3 +39,4 @@ r37-register-mends,9382b70,"eco3's register mends: netlist patch with removed re
 r38-mends-signoff,9382b70,sign-off of eco3 and eco4 after the register mends,0.888,0.000,,0.062,0,0,2075720,"every check of the release bars passes on both but the record (SIGNOFF FAIL, 30 passed each): wire length 3.0% over r35's row; frozen 8 of 8 on both, the 43 flops of the mends listed on eco3; 2,306 s each, peaks 20.9 and 20.2 GB"
 r39-mends-record,9382b70,the figures of eco3 and eco4 recorded again,0.888,0.000,0.189,0.062,,,2075720,"15 figures a variant written to runs/signoff.csv in place of r35's with --record on the figure checks alone, from a checkout of its own each; 674 and 696 s, 12.6 and 12.9 GB"
 r40-mends-release,fce7ae4,release runs of eco3 and eco4 after the register mends,0.888,0.000,0.189,0.062,0,0,2075720,"SIGNOFF PASS with --release on eco3 (31 checks, 2,233 s, 21.4 GB; 2,158 cells added of at most 2,276, none moved) and eco4 (31 checks, 2,179 s, 20.2 GB; frozen with base_layers, no cell added); own checks pass on both"
+r41-six-level-signoff,89f9c96,make signoff of all six levels on a clean checkout,0.888,0.000,0.189,0.062,0,0,2075720,"SIGNOFF PASS with --release on base, eco1, eco2, cherkasy_reg_143, eco3 and eco4 in three pairs, lock not applicable without the locked folder; every own check passes on the six layouts; 7,491 s in all, peaks 18.9 to 25.2 GB; the figures are those of the 125 MHz stepping (eco3), the grade's in its own rows"
