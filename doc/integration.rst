@@ -82,7 +82,7 @@ Stepping eco3 and eco4
 
 eco3 and eco4 are the next stepping of the 125 MHz part. eco3 is an all-layer change on eco2's routed database that adds spare cells and the revision code and mends the two faults below, and eco4 is a metal-only change on eco3. Neither revision is released yet.
 
-Neither revision changes a port, a pin, the outline, the supply grid or a port budget. The clock tree keeps every buffer and wire, and its leaves change only where eco3's flops of the mend join and leave them. eco3 changes ID bits 7:0 and the two register rules below. eco4 changes the code again and lowers the threshold of FLAGS bit 4, as the table above gives it (the interface specification, section Identification). Both keep eco2's function otherwise.
+Neither revision changes a port, a pin, the outline, the supply grid or a port budget. The clock tree keeps every buffer, and only the leaf nets that eco3's flops of the mends join or leave are routed again. eco3 changes ID bits 7:0 and the two register rules below. eco4 changes the code again and lowers the threshold of FLAGS bit 4, as the table above gives it (the interface specification, section Identification). Both keep eco2's function otherwise.
 
 ``make handoff_eco3`` and ``make handoff_eco4`` write the same views as the other revisions below build/cherkasy_reg/eco3/ and build/cherkasy_reg/eco4/. Each also writes handoff/spares.txt, the list of spare cells, which a later metal-only change needs.
 
